@@ -1,0 +1,44 @@
+// =============================================================================
+// fakeregfile_64x64.v : simulation model of the 64 x 64 register file
+// =============================================================================
+
+module fakeregfile_64x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  rclk,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  wclk
+);
+
+  output reg [63:0] rdata_out;
+  input      [5:0]  raddr_in;
+  input             ren_in;
+  input             rclk;
+  input      [63:0] wdata_in;
+  input      [5:0]  waddr_in;
+  input             wen_in;
+  input      [63:0] wmask_in;
+  input             wclk;
+
+  reg [63:0] memory [0:63];
+
+  // masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // A read of the address written on the same edge returns the old word.
+  // rdata_out holds between reads.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
