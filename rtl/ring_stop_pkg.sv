@@ -68,6 +68,6 @@ package ring_stop_pkg;
   localparam int REQ_TX_DEPTH = 32;
   localparam int DAT_RX_DEPTH = 128;
   localparam int DAT_TX_DEPTH = 64;
-  localparam int QUEUE_DEPTH  = 16;
+  localparam int QUEUE_DEPTH  = 24;
 
 endpackage

@@ -15,6 +15,7 @@ module rx_path
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
   input  logic                    test_enable,
 
   // from the class sink register
@@ -188,7 +189,7 @@ module rx_path
   );
 
   // valid falls in the first cycle of a core reset
-  assign tile_eject_valid = eject_valid & ~rst;
+  assign tile_eject_valid = eject_valid & ~port_rst;
   assign tile_eject_flit  = eject_data[TILE_WIDTH-1:0];
   assign eject_fire       = tile_eject_valid & tile_eject_ready;
 

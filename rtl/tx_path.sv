@@ -15,6 +15,7 @@ module tx_path
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
   input  logic                    test_enable,
 
   // tile to stop
@@ -58,7 +59,7 @@ module tx_path
   );
 
   // ready falls in the first cycle of a core reset
-  assign tile_inject_ready = inject_ready & ~rst;
+  assign tile_inject_ready = inject_ready & ~port_rst;
 
   // ---------------------------------------------------------------------------
   // Drop filter
