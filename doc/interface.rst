@@ -510,8 +510,8 @@ section 10.5. ``test_mode`` at 1 holds both resets inactive.
 8.1 Core reset
 --------------
 
-The core enters reset 2 or 3 ``clk`` edges after ``rst_n`` falls and leaves
-it 2 or 3 edges after ``rst_n`` rises. The ports behave as listed below.
+The core enters reset 3 or 4 ``clk`` edges after ``rst_n`` falls and leaves
+it 3 or 4 edges after ``rst_n`` rises. The ports behave as listed below.
 
 ==========================  ===========================================  =======================================================================
 Ports                       While the core is in reset                   After the core leaves reset
@@ -540,8 +540,8 @@ bridge already sees the core running.
 8.2 APB reset
 -------------
 
-The bridge enters reset 2 or 3 ``pclk`` edges after ``presetn`` falls and
-leaves it 2 or 3 edges after it rises. While it is in reset ``apb_pready`` and
+The bridge enters reset 3 or 4 ``pclk`` edges after ``presetn`` falls and
+leaves it 3 or 4 edges after it rises. While it is in reset ``apb_pready`` and
 ``apb_pslverr`` are 0, and ``apb_prdata`` is undefined. An access in progress
 is abandoned and may or may not have taken effect. The ring and tile ports,
 configuration and counters are not affected. An access can start in the first

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# ring_stop.toml : sign-off configuration of the ring stop
+# ------------------------------------------------------------------------------
+
+include = "signoff/ring_stop.limits.toml"
+design  = "design.json"
+patience = 4
+
+# The specification plans about 47,000 cells, half the locked figure, so the
+# size bar is tightened to hold synthesis to 1.5 times 47,000.
+[limits]
+size_ratio = 0.75
+
+[files]
+synth = "build/synth/ring_stop.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Seven-layer platform, derived from the kit at build time
+# ------------------------------------------------------------------------------
+
+[platform]
+lef = [
+  "build/platform/asap7_7m/lef/asap7_tech_7m.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/platform/asap7_7m/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+rcx  = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/platform/asap7_7m/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/platform/asap7_7m/rcx_patterns.rules"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan, added by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins, asserted and released through two-flop synchronizers"
