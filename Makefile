@@ -71,3 +71,31 @@ model:
 	$(MAKE) -C $(PROJECT_DIR)/model
 
 -include $(PROJECT_DIR)/flow/pnr.mk
+-include $(PROJECT_DIR)/flow/backend.mk
+
+# ------------------------------------------------------------------------------
+# Test command
+# ------------------------------------------------------------------------------
+SIGNOFF      = signoff run $(PROJECT_DIR)/signoff/ring_stop.toml -j $(NUM_CORES)
+CHECK_DIR   := $(BUILD_DIR)/check
+
+.PHONY: check check-function check-flow check-own
+
+check: check-function check-flow check-own
+
+check-function: platform
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+
+check-flow: place
+	$(SIGNOFF) --early $(BUILD_DIR)/flow/3_place.odb --out $(CHECK_DIR)/early
+	$(MAKE) --no-print-directory floorplan-check floorplan-check-negative
+
+# The four-state check must also fail once with an input left unknown.
+check-own:
+	@mkdir -p $(CHECK_DIR)
+	bash $(PROJECT_DIR)/tests/xcheck/run_xcheck.sh
+	@if XCHECK_LEAVE_X=apb_pwrite bash $(PROJECT_DIR)/tests/xcheck/run_xcheck.sh > $(CHECK_DIR)/xcheck_negative.log 2>&1; then \
+	  echo "negative four-state check: the unknown input was not caught"; exit 1; \
+	else \
+	  tail -1 $(CHECK_DIR)/xcheck_negative.log; echo "negative four-state check: failed as it must"; \
+	fi

@@ -56,7 +56,7 @@
   "model": "tb/ring_stop_model.sv",
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_flits_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
