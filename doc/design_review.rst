@@ -90,8 +90,8 @@ the run that covers them.
 |     |                                              |          | the 15 um clear strip.                   | route of the first       |
 |     |                                              |          |                                          | floorplan                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| R1  | A source that keeps sending starved flits    | serious  | The hold is bound to one slot and passes | test=starvation, ring    |
-|     | takes the single hold again each time it is  |          | in a fixed cyclic order over the slots   | protocol model           |
+| R1  | A source that keeps sending starved flits    | serious  | The hold is bound to one slot and passes | test=hold_order, class   |
+|     | takes the single hold again each time it is  |          | in a fixed cyclic order over the slots   | pipeline model           |
 |     | released, because the next hold goes to      |          | whose starved flits bounced, so every    |                          |
 |     | whichever starved flit bounces first. A      |          | starved flit gets it within 96 passes.   |                          |
 |     | starved flit from another source never gets  |          |                                          |                          |

@@ -460,11 +460,14 @@ phase, when it samples ``apb_psel`` at 1, and the master must hold
 ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` until the access completes.
 The bridge raises a request to the core, which carries out the access and
 acknowledges it, and the access completes in the first access cycle in which
-``apb_pready`` is 1. ``apb_pslverr`` is valid in that cycle only, and so is
-``apb_prdata`` for a read. A request is raised only when the acknowledge of the
-previous one has fallen. If the bridge finds ``apb_psel`` at 1 with
-``apb_penable`` already at 1, as after an APB reset in mid-transfer, it takes
-the access at that edge as if it were the setup phase.
+``apb_pready`` is 1. ``apb_pslverr`` can be 1 in that cycle only.
+``apb_prdata`` holds the data of the last completed access until the next one
+completes, and a write returns what a read of its address would have returned
+just before the write, so a counter write returns the count that it clears. A
+request is raised only when the acknowledge of the previous one has fallen. If
+the bridge finds ``apb_psel`` at 1 with ``apb_penable`` already at 1, as after
+an APB reset in mid-transfer, it takes the access at that edge as if it were
+the setup phase.
 
 The wait states (access cycles with ``apb_pready`` at 0) at the specified
 clocks are listed below. The larger counts occur when a synchronizer resolves
@@ -542,11 +545,12 @@ bridge already sees the core running.
 
 The bridge enters reset 3 or 4 ``pclk`` edges after ``presetn`` falls and
 leaves it 3 or 4 edges after it rises. While it is in reset ``apb_pready`` and
-``apb_pslverr`` are 0, and ``apb_prdata`` is undefined. An access in progress
-is abandoned and may or may not have taken effect. The ring and tile ports,
-configuration and counters are not affected. An access can start in the first
-``pclk`` cycle after ``presetn`` rises. While the bridge is still in reset it
-holds ``apb_pready`` at 0, and it then takes the access as in section 7.1.
+``apb_pslverr`` are 0, and ``apb_prdata`` is undefined until the next
+completion. An access in progress is abandoned and may or may not have taken
+effect. The ring and tile ports, configuration and counters are not affected.
+An access can start in the first ``pclk`` cycle after ``presetn`` rises. While
+the bridge is still in reset it holds ``apb_pready`` at 0, and it then takes
+the access as in section 7.1.
 
 8.3 Both resets
 ---------------
