@@ -2,7 +2,7 @@
 # ring_stop.toml : sign-off configuration of the ring stop
 # ------------------------------------------------------------------------------
 
-include = "signoff/ring_stop.limits.toml"
+include = ["signoff/ring_stop.limits.toml", "signoff/ring_stop.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -87,3 +87,12 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, asserted and released through two-flop synchronizers"
+
+# ------------------------------------------------------------------------------
+# Power, from the sustained workload's steady window
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

@@ -2,9 +2,6 @@
 # floorplan_check.tcl : placed design held to the floorplan and scan plan
 # =============================================================================
 
-# Reads the database named by CHECK_DB and the flow settings from the
-# environment, prints one line for each item and exits 1 if any item fails.
-
 set failures 0
 
 proc result {ok item detail} {
@@ -19,6 +16,7 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The flow's own settings come from the environment, as in the stages.
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   puts "FAIL  database                     CHECK_DB names no database"
   exit 1

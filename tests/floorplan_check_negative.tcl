@@ -2,10 +2,6 @@
 # floorplan_check_negative.tcl : placed copy with one ring pin moved
 # =============================================================================
 
-# Writes NEGATIVE_DB, a copy of CHECK_DB in which ring_cw_out_dat[5] sits two
-# M4 tracks above its partner on the west edge. The floorplan check must fail
-# its bit alignment item on that copy.
-
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -15,6 +11,7 @@ if {$term eq "NULL"} {
   exit 1
 }
 
+# Two M4 tracks above its partner on the west edge
 set shift [expr {2 * [[[ord::get_db_tech] findLayer M4] getPitch]}]
 foreach pin [$term getBPins] {
   foreach box [$pin getBoxes] {

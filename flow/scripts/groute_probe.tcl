@@ -78,7 +78,15 @@ close $report
 # Pictures
 # -----------------------------------------------------------------------------
 
+# Display options persist from one picture to the next, so each is set in full.
 set resolution [expr {$die_width / 1600.0}]
+save_image -resolution $resolution \
+  -display_option {{Misc/Detailed view} true} \
+  -display_option {{Instances/StdCells/*} true} \
+  -display_option {{Layers/*} false} \
+  -display_option {{Nets/*} false} \
+  $report_dir/3_place.png
+
 gui::set_heatmap Routing ShowLegend 1
 foreach {layer name} {{} all M4 M4 M6 M6} {
   if {$layer ne ""} {
@@ -91,9 +99,5 @@ foreach {layer name} {{} all M4 M4 M6 M6} {
     -display_option {{Nets/*} false} \
     $report_dir/4_groute_congestion_$name.png
 }
-save_image -resolution $resolution \
-  -display_option {{Nets/Signal} false} \
-  -display_option {{Nets/Clock} false} \
-  $report_dir/3_place.png
 
 write_db $flow_out/4_groute_probe.odb

@@ -12,7 +12,6 @@ set core_xl [um [$core xMin]]
 set core_yl [um [$core yMin]]
 set core_xh [um [$core xMax]]
 set core_yh [um [$core yMax]]
-set centre  [expr {($core_xl + $core_xh) / 2}]
 
 # -----------------------------------------------------------------------------
 # Supply nets

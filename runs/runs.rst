@@ -1,0 +1,19 @@
+###########
+Run records
+###########
+
+Every run that decided something is listed below with its record. Slacks are
+at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty
+and 5% OCV. Before the clock tree the clocks are ideal, and synthesis figures
+have no wires, so they only rank the RTL's paths.
+
+===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route overflow   DRC       Cells  Area (um2)    Record
+===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+1    synthesis, depth 16         -181.0    -3900.6      -12.4  not run                 not run   36891   8158         `01_first_synthesis.rst`
+2    synthesis, depth 24          +20.7        0.0      -12.4  not run                 not run   40698   8771         `01_first_synthesis.rst`
+3    placement                    +24.3        0.0       +0.0  0 (probe)               not run   44230  10075         `02_first_placement.rst`
+===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+
+Cells are instances of the netlist or database, macros, ties and tap cells
+included. Area is the cell and macro area. Hold is the worst of SS and FF.
