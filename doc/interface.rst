@@ -352,10 +352,12 @@ transfer. ``tile_inject_<c>_ready`` is 1 whenever the inject path of the
 class has room, whether or not ``CTRL.enable`` is set. Flits of a class are
 injected in the order of their transfers.
 
-Once ``tile_eject_<c>_valid`` is 1, it stays 1 and the flit and poison
-bits stay unchanged until the transfer, unless the core enters reset. Flits of
-a class are ejected in the order in which they sank. With ``ready`` held at 1
-each port moves one flit per cycle.
+Once ``tile_eject_<c>_valid`` is 1, it stays 1 and the flit and poison bits
+stay unchanged until the transfer, unless the core enters reset. Flits of a
+class are ejected in the order in which they sank. A flit is offered no later
+than the fifth cycle after its decision cycle and no later than the cycle
+after the transfer of the flit ahead of it, so with ``ready`` held at 1 each
+port moves one flit per cycle.
 
 ============
 6. Registers

@@ -15,12 +15,12 @@ package ring_stop_model_pkg;
   localparam int DIR_CW  = 0;
   localparam int DIR_CCW = 1;
 
-  // Latencies that the specification leaves open. The head may be valid one
-  // cycle after the tile handshake and must be by HEAD_MAX_LATENCY.
+  // Latency bounds. The head may be valid one cycle after the tile handshake
+  // and must be by HEAD_MAX_LATENCY.
   localparam int HEAD_MIN_LATENCY  = 1;
   localparam int HEAD_MAX_LATENCY  = 20;
   localparam int FREE_LATENCY      = 4;
-  localparam int EJECT_MAX_LATENCY = 40;
+  localparam int EJECT_LATENCY     = 5;
   localparam int HOLD_LIMIT        = 256;
 
   typedef struct packed {
@@ -612,10 +612,11 @@ package ring_stop_model_pkg;
           return 0;
         end
       end else if (eject_queue.size() > 0) begin
-        int since = eject_queue[0].sink_cycle > last_eject_cycle ? eject_queue[0].sink_cycle : last_eject_cycle;
-        if (cycle - since > EJECT_MAX_LATENCY) begin
-          error = $sformatf("%s eject: flit sunk in cycle %0d not offered after %0d cycles",
-                            name, eject_queue[0].sink_cycle, cycle - since);
+        int due = eject_queue[0].sink_cycle + EJECT_LATENCY;
+        if (last_eject_cycle + 1 > due) due = last_eject_cycle + 1;
+        if (cycle >= due) begin
+          error = $sformatf("%s eject: flit sunk in cycle %0d not offered in cycle %0d, the previous flit was taken in cycle %0d",
+                            name, eject_queue[0].sink_cycle, cycle, last_eject_cycle);
           return 0;
         end
       end

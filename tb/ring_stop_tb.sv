@@ -442,10 +442,12 @@ module ring_stop_tb;
     if (running) monitor_cycle();
 
   // ===========================================================================
-  // APB monitor: no response while the bridge is in reset
+  // APB monitor: outputs in every pclk cycle
   // ===========================================================================
-  int   pclk_cycle = 0;
-  event apb_released;
+  int          pclk_cycle = 0;
+  event        apb_released;
+  logic [31:0] prdata_held;
+  bit          prdata_known = 0;
 
   always @(posedge pclk) begin
     if (apb_sync[RESET_STAGES-2] && !apb_sync[RESET_STAGES-1]) -> apb_released;
@@ -454,7 +456,21 @@ module ring_stop_tb;
         check(apb_pready === 1'b0, "apb_pready set while the APB side is in reset");
         check(apb_pslverr === 1'b0, "apb_pslverr set while the APB side is in reset");
       end
+
+      // read data is held from one completion to the next
+      if (apb_pready === 1'b1) begin
+        prdata_held  = apb_prdata;
+        prdata_known = 1;
+      end else begin
+        check(apb_pslverr === 1'b0, "apb_pslverr set outside the completion cycle");
+        if (prdata_known)
+          check(apb_prdata === prdata_held,
+                $sformatf("apb_prdata changed to %h between completions, held %h", apb_prdata, prdata_held));
+      end
     end
+
+    // An APB reset may reload the read data, so the next completion sets it again
+    if (!presetn || apb_sync != '1) prdata_known = 0;
     apb_sync <= {apb_sync[RESET_STAGES-2:0], presetn};
     pclk_cycle++;
   end
@@ -661,6 +677,7 @@ module ring_stop_tb;
       check(error && waits == 0,
             $sformatf("APB access to %h while the core is in reset: pslverr %0b after %0d wait states, expected pslverr in the first access cycle",
                       addr, error, waits));
+      check(rdata == 0, $sformatf("APB access to %h while the core is in reset returned %h, expected 0", addr, rdata));
       if (core_resets == resets_before) begin
         cfg.variants = old_variants;
         cfg.open = 0;
@@ -705,10 +722,29 @@ module ring_stop_tb;
         foreach (kept[i]) cfg.add(kept[i]);
         cfg.open = 0;
       end
+
+      // a write returns what a read just before it would have
       if (counter >= 0 && !error) begin
+        int low;
+        int high;
         wait_cycles(4);
+        low  = low_start - count_base_high[counter];
+        high = count_high(counter) - count_base_low[counter];
+        if (low < 0) low = 0;
+        if (normal_certain)
+          check(int'(rdata) >= low && int'(rdata) <= high,
+                $sformatf("APB write to counter %h returned %0d, expected the cleared count %0d..%0d",
+                          addr, rdata, low, high));
         count_base_low[counter]  = low_start;
         count_base_high[counter] = count_high(counter);
+      end else if (normal_certain) begin
+        bit seen = 0;
+        foreach (old_variants[i]) begin
+          logic [31:0] v;
+          void'(read_value(old_variants[i], addr, v));
+          if (v == rdata) seen = 1;
+        end
+        check(seen, $sformatf("APB write %h to %h returned %h, not the content before the write", wdata, addr, rdata));
       end
     end else begin
       logic [31:0] expect_value;
@@ -1195,7 +1231,178 @@ module ring_stop_tb;
     $display("req: starved flit of the second source sank %0d cycles after it joined", at - placed);
 
     drain(1200);
+    hold_sweep();
+    drain(1500);
     for (int c = 0; c < CLASSES; c++) read_counter_exact(4 * c + COUNT_SINK);
+  endtask
+
+  // starved flit on one slot index of every class
+  task automatic place_starved(int index, int src, output int placed);
+    placed = input_cycle_of_phase(index >> 1, 4);
+    for (int c = 0; c < CLASSES; c++)
+      ring.push_action(placed, c, index & 1, ACTION_SET, ring.flit_for_stop(c, src, 7));
+  endtask
+
+  // The search for the next held slot works in six groups of 16 slot indices.
+  // Each round waits on one bit position in every other group, so over all
+  // rounds the hold passes into every index from another group, once through
+  // the wrap. Targets sit 16 phases apart, which leaves the tile time to free
+  // the next entry before the next target arrives.
+  task automatic hold_sweep();
+    int first = cycle + 4;
+    int fill [4];
+
+    for (int c = 0; c < CLASSES; c++) begin
+      ring.traffic[c][DIR_CW]  = traffic_frozen();
+      ring.traffic[c][DIR_CCW] = traffic_frozen();
+      eject_mode[c]   = READY_CREDIT;
+      eject_credit[c] = 0;
+      fill[c] = model[c].sink_count + class_depth(c);
+      place_plain(c, DIR_CW, class_depth(c), 1, first);
+    end
+    for (int c = 0; c < CLASSES; c++) wait_sinks(c, fill[c], class_depth(c) + 100, "buffer fill before the hold sweep");
+
+    for (int round = 0; round < 32; round++) begin
+      int position = round >> 1;
+      int parity   = round & 1;
+      int placed;
+      int last_placed;
+      int targets = 0;
+      int goal [4];
+      int seen [4];
+      bit done;
+
+      // the starter takes the hold, 12 phases ahead of the first target
+      place_starved((16 * parity + position + 8) % SLOTS, 2, placed);
+      while (cycle < placed + 4) @(posedge clk);
+      for (int c = 0; c < CLASSES; c++)
+        check(model[c].hold_phase() >= 0, $sformatf("%s: starved flit at a full buffer set no hold", class_name(c)));
+
+      // A plain flit 4 phases ahead of each target finds the entry held for
+      // the target, so a hold that went missing shows as well.
+      last_placed = cycle;
+      for (int g = parity; g < SLOTS / 16; g += 2) begin
+        int index = 16 * g + position;
+        place_starved(index, 3 + g, placed);
+        if (placed > last_placed) last_placed = placed;
+        placed = input_cycle_of_phase(((index + SLOTS - 8) % SLOTS) >> 1, 4);
+        for (int c = 0; c < CLASSES; c++)
+          ring.push_action(placed, c, index & 1, ACTION_SET, ring.flit_for_stop(c, 10 + g, 0));
+        if (placed > last_placed) last_placed = placed;
+        targets += 2;
+      end
+      while (cycle < last_placed + 4) @(posedge clk);
+
+      // one entry freed per sink, so only the held slot finds room
+      for (int c = 0; c < CLASSES; c++) begin
+        seen[c] = model[c].sink_count;
+        goal[c] = seen[c] + targets + 1;
+        eject_credit[c] = 1;
+      end
+      done = 0;
+      for (int n = 0; n < 6 * LAP_CYCLES && !done; n++) begin
+        @(posedge clk);
+        done = 1;
+        for (int c = 0; c < CLASSES; c++) begin
+          if (model[c].sink_count > seen[c] && model[c].sink_count < goal[c]) eject_credit[c] = 1;
+          seen[c] = model[c].sink_count;
+          if (seen[c] < goal[c]) done = 0;
+        end
+      end
+      for (int c = 0; c < CLASSES; c++)
+        check(model[c].sink_count == goal[c],
+              $sformatf("%s: hold sweep round %0d sank %0d of %0d flits", class_name(c), round,
+                        model[c].sink_count - goal[c] + targets + 1, targets + 1));
+    end
+  endtask
+
+  // reservation statistics of one class, by field
+  localparam int STAT_MADE  = 0;
+  localparam int STAT_KEPT  = 1;
+  localparam int STAT_USED  = 2;
+  localparam int STAT_STALE = 3;
+
+  function automatic int reserve_stat(int c, int field);
+    case (field)
+      STAT_MADE: return model[c].reservations;
+      STAT_KEPT: return model[c].reservation_kept;
+      STAT_USED: return model[c].reservation_injects;
+      default:   return model[c].stale_clears;
+    endcase
+  endfunction
+
+  function automatic void snapshot(output int counts [4], input int field);
+    for (int c = 0; c < CLASSES; c++) counts[c] = reserve_stat(c, field);
+  endfunction
+
+  function automatic bit all_above(int counts [4], int field);
+    for (int c = 0; c < CLASSES; c++)
+      if (reserve_stat(c, field) <= counts[c]) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_all_above(int counts [4], int field, int budget, string what, string direction);
+    for (int n = 0; n < budget && !all_above(counts, field); n++) @(posedge clk);
+    for (int c = 0; c < CLASSES; c++)
+      check(reserve_stat(c, field) > counts[c], $sformatf("%s %s: %s", class_name(c), direction, what));
+  endtask
+
+  function automatic void own_marks(int d, int policy);
+    for (int c = 0; c < CLASSES; c++) begin
+      ring.traffic[c][d].own_mark_policy = policy;
+      ring.traffic[c][d].own_mark_count  = 1;
+    end
+  endfunction
+
+  // every class reserves in one direction: kept, used, lost and made again
+  task automatic reserve_round(int d);
+    traffic_t t = traffic_quiet();
+    string    direction = d == DIR_CW ? "clockwise" : "counterclockwise";
+    int       dst = d == DIR_CW ? (stop_id + 3) % STOPS : (stop_id + STOPS - 3) % STOPS;
+    int       made [4];
+    int       kept [4];
+    int       used [4];
+    int       stale [4];
+
+    // full ring in direction d that no other stop empties
+    t.fill_other = 1000;
+    t.sink_other = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      ring.traffic[c][d]     = t;
+      ring.traffic[c][1 - d] = traffic_quiet();
+      reg_write(ADDR_WAIT + 12'(4 * c), 32'd3);
+    end
+    wait_cycles(LAP_CYCLES + 4);
+
+    // reserved slot comes back full and stays marked
+    snapshot(made, STAT_MADE);
+    snapshot(kept, STAT_KEPT);
+    for (int c = 0; c < CLASSES; c++) inject_script[c].push_back(ring.tile_flit(c, dst));
+    wait_all_above(made, STAT_MADE, LAP_CYCLES, "no reservation on a full ring", direction);
+    wait_all_above(kept, STAT_KEPT, 2 * LAP_CYCLES, "reserved slot not kept while it came back full", direction);
+
+    // then comes back empty and takes the head
+    snapshot(used, STAT_USED);
+    own_marks(d, OWN_MARK_EMPTY);
+    wait_all_above(used, STAT_USED, 2 * LAP_CYCLES, "head did not use its reserved slot", direction);
+
+    // a second reservation loses its mark, a new one is made and used
+    snapshot(made, STAT_MADE);
+    for (int c = 0; c < CLASSES; c++) inject_script[c].push_back(ring.tile_flit(c, dst));
+    wait_all_above(made, STAT_MADE, LAP_CYCLES, "no second reservation", direction);
+    snapshot(made, STAT_MADE);
+    own_marks(d, OWN_MARK_LOSE);
+    wait_all_above(made, STAT_MADE, 2 * LAP_CYCLES, "no new reservation after the mark was lost", direction);
+    snapshot(used, STAT_USED);
+    own_marks(d, OWN_MARK_EMPTY);
+    wait_all_above(used, STAT_USED, 2 * LAP_CYCLES, "head did not use the reservation made after a lost mark", direction);
+
+    // stale own marks on full slots, no reservation outstanding
+    snapshot(stale, STAT_STALE);
+    for (int c = 0; c < CLASSES; c++) ring.traffic[c][d].stale = 150;
+    wait_all_above(stale, STAT_STALE, 2 * LAP_CYCLES, "no stale own mark cleared", direction);
+    for (int c = 0; c < CLASSES; c++) ring.traffic[c][d] = traffic_quiet();
+    wait_cycles(LAP_CYCLES);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1326,6 +1533,10 @@ module ring_stop_tb;
     check(model[CLASS_REQ].reservations > 0, "req: no reservation at WAIT_LIMIT 0");
     $display("req: %0d stale marks cleared, %0d reservations", model[CLASS_REQ].stale_clears, model[CLASS_REQ].reservations);
     drain(1500);
+
+    reserve_round(DIR_CW);
+    reserve_round(DIR_CCW);
+    drain(1500);
     read_counter_exact(4 * CLASS_SNP + COUNT_STARVE);
   endtask
 
@@ -1370,6 +1581,16 @@ module ring_stop_tb;
       ring.error_masks.push_back('0);
     end
 
+    // every syndrome in every word, from check byte errors alone
+    for (int i = 0; i < 256; i++) begin
+      error_mask = '0;
+      for (int w = 0; w < DAT_WORDS; w++) begin
+        logic [7:0] syndrome = 8'(i + 67 * w);
+        for (int j = 0; j < 8; j++) error_mask[ecc_bit(w, 64 + j)] = syndrome[j];
+      end
+      ring.error_masks.push_back(error_mask);
+    end
+
     t = traffic_quiet();
     t.fill_stop = 600;
     ring.traffic[CLASS_DAT][DIR_CW]  = t;
@@ -1383,7 +1604,7 @@ module ring_stop_tb;
     wait_cycles(60);
     reg_read(ADDR_ECC_COR);
     reg_read(ADDR_ECC_UNC);
-    for (int n = 0; n < 600 && ring.error_masks.size() > 0; n++) @(posedge clk);
+    for (int n = 0; n < 1500 && ring.error_masks.size() > 0; n++) @(posedge clk);
     check(ring.error_masks.size() == 0, "ecc: error patterns not all sent");
     drain(800);
     read_counter_exact(16);
@@ -1489,16 +1710,22 @@ module ring_stop_tb;
     reg_write_expect(ADDR_STOP_ID, 32'((stop_id + 3) % STOPS), 1'b1);
     reg_write_expect(ADDR_CTRL, 32'h1, 1'b0);
 
-    // Even counters are cleared at rest, then odd ones after more traffic, so
-    // a clear that reaches another counter shows in the final reads.
-    drain(1500);
-    for (int r = 0; r < COUNTERS; r += 2) counter_clear(r);
-    apb_counter_traffic(300);
-    drain(1500);
-    for (int r = 1; r < COUNTERS; r += 2) counter_clear(r);
-    for (int r = 0; r < COUNTERS; r += 2)
-      check(count_low(r) - count_base_low[r] > 0, $sformatf("counter %0d has counted nothing since its clear", r));
-    for (int r = 0; r < COUNTERS; r++) read_counter_exact(r);
+    // For each index bit, the counters with the bit clear and then those with
+    // it set are cleared at rest, and every counter is read after each half.
+    // Any two counters differ in some bit, so a clear that reaches another
+    // counter, or misses its own, shows in one of the reads.
+    for (int b = 0; b < 5; b++)
+      for (int half = 0; half < 2; half++) begin
+        apb_counter_traffic(300);
+        drain(1500);
+        for (int r = 0; r < COUNTERS; r++)
+          if (((r >> b) & 1) == half) counter_clear(r);
+        for (int r = 0; r < COUNTERS; r++) begin
+          if (((r >> b) & 1) != half)
+            check(count_low(r) - count_base_low[r] > 0, $sformatf("counter %0d has counted nothing since its clear", r));
+          read_counter_exact(r);
+        end
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1796,6 +2023,8 @@ module ring_stop_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "apb") cycle_limit = 40000;
+    if (test_name == "hold_order") cycle_limit = 16000;
     void'($value$plusargs("cycles=%d", cycle_limit));
     period_ps   = int'(period_ns * 1000.0);
     clk_high_ps = period_ps / 2;
