@@ -84,7 +84,7 @@ CHECK_DIR   := $(BUILD_DIR)/check
 check: check-function check-flow check-own
 
 check-function: platform
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 check-flow: place
 	$(SIGNOFF) --early $(BUILD_DIR)/flow/3_place.odb --out $(CHECK_DIR)/early

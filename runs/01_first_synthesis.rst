@@ -1,6 +1,6 @@
-###########################################
+############################################
 Run 1 and 2: first synthesis and queue depth
-###########################################
+############################################
 
 1. Purpose
 ==========

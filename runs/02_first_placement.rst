@@ -1,6 +1,6 @@
-#####################################
+######################################
 Run 3: first placement and route probe
-#####################################
+######################################
 
 1. Floorplan
 ============

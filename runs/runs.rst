@@ -13,6 +13,7 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 1    synthesis, depth 16         -181.0    -3900.6      -12.4  not run                 not run   36891   8158         `01_first_synthesis.rst`
 2    synthesis, depth 24          +20.7        0.0      -12.4  not run                 not run   40698   8771         `01_first_synthesis.rst`
 3    placement                    +24.3        0.0       +0.0  0 (probe)               not run   44230  10075         `02_first_placement.rst`
+4    bench, mutants          n/a         n/a        n/a        n/a                     n/a       n/a    n/a           `03_mutants.rst`
 ===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
