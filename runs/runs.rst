@@ -14,6 +14,7 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 2    synthesis, depth 24          +20.7        0.0      -12.4  not run                 not run   40698   8771         `01_first_synthesis.rst`
 3    placement                    +24.3        0.0       +0.0  0 (probe)               not run   44230  10075         `02_first_placement.rst`
 4    bench, mutants          n/a         n/a        n/a        n/a                     n/a       n/a    n/a           `03_mutants.rst`
+5    clock tree                    -0.8       -1.7       -9.8  not finished            not run   n/a    n/a           `04_first_clock_tree.rst`
 ===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells

@@ -1,0 +1,110 @@
+# =============================================================================
+# finish.tcl : fill, final views, GDS and layout picture
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_common.tcl]
+
+set ::clock_tree_built 1
+load_stage $flow_out/5_2_route.odb {ss ff}
+
+set block [ord::get_db_block]
+set flavours {R L SL}
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# -----------------------------------------------------------------------------
+# Final views
+# -----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches.
+write_db $flow_out/6_final.odb
+write_def $flow_out/6_final.def
+write_verilog -remove_cells [physical_masters] $flow_out/6_final.v
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The derived technology names only the technology LEF. A run-time copy
+# names the cell and macro LEFs too, all by absolute path, so the DEF's vias
+# and cells resolve wherever the DEF lies.
+set lefs [list [lindex [glob $platform_dir/lef/*tech*.lef] 0]]
+foreach flavour $flavours {
+  lappend lefs {*}[glob $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
+}
+lappend lefs {*}[lsort [glob $platform_dir/lef/fakeregfile_*.lef]]
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $handle]
+close $handle
+set entries [join [lmap lef $lefs {string cat "<lef-files>" [file normalize $lef] "</lef-files>"}] "\n   "]
+regsub {<lef-files>[^<]*</lef-files>} $technology $entries technology
+set lyt $flow_out/6_final.lyt
+set handle [open $lyt w]
+puts -nonewline $handle $technology
+close $handle
+
+# The register files have no layout, so their cells stay empty.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set cell_gds [lmap flavour $flavours {glob $platform_dir/gds/asap7sc7p5t_28_${flavour}_*.gds}]
+set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
+exec klayout -zz \
+  -rd tech_file=[file normalize $lyt] \
+  -rd layer_map= \
+  -rd in_def=[file normalize $flow_out/6_final.def] \
+  -rd design_name=[$block getName] \
+  -rd in_files=[join [lmap file $cell_gds {file normalize $file}] " "] \
+  -rd seal_file= \
+  -rd out_file=[file normalize $flow_out/6_final.gds] \
+  -r $flow_home/util/def2stream.py \
+  > $report_dir/6_final_gds.log 2>@1
+puts [exec tail -5 $report_dir/6_final_gds.log]
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+set picture_script $flow_out/6_final_picture.py
+set handle [open $picture_script w]
+puts $handle [join {
+  "import pya"
+  "view = pya.LayoutView()"
+  "view.load_layout(gds, True)"
+  "view.load_layer_props(lyp)"
+  "view.max_hier()"
+  "view.zoom_fit()"
+  "view.save_image(png, int(width), int(height))"
+} "\n"]
+close $handle
+exec klayout -zz \
+  -rd gds=[file normalize $flow_out/6_final.gds] \
+  -rd lyp=[file normalize $platform_dir/KLayout/asap7.lyp] \
+  -rd png=[file normalize $report_dir/final.png] \
+  -rd width=1200 -rd height=600 \
+  -r $picture_script >@ stdout 2>@ stderr
+
+# -----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# -----------------------------------------------------------------------------
+
+set spef $flow_out/6_final.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+stage_report 6_final

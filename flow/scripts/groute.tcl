@@ -1,0 +1,108 @@
+# =============================================================================
+# groute.tcl : global route on M2 to M7 and repair on its parasitics
+# =============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_common.tcl]
+
+set ::clock_tree_built 1
+load_stage $flow_out/4_cts.odb {ss ff}
+
+set block [ord::get_db_block]
+
+proc overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Layer adjustments
+# -----------------------------------------------------------------------------
+
+# The placed design routed with 0.25 on every layer at 49 % on M2, 45 % on M3,
+# 63 % on M4 and M6, 23 % on M5 and 6 % on M7. After the tree, the delay cells
+# and the scan wires, 0.45 on M2 and 0.30 on M3 left overflow that fifty
+# rounds did not clear, and 0.30 with 0.20 elsewhere still left six gcells one
+# track over on the horizontal layers, where the data ring bus crosses the
+# receive decoders west of the centre. M4 and M6 carry that bus, so they give
+# up the least.
+set adjustments {
+  M2 0.25
+  M3 0.25
+  M4 0.15
+  M5 0.25
+  M6 0.15
+  M7 0.25
+}
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set congestion $report_dir/5_1_grt_congestion.rpt
+file delete -force $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+
+# ASAP7 has no antenna rules, so the check has nothing to find and no diode
+# exists to repair with.
+check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+stage_report 5_1_grt_pre_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# The delay cells serve hold repair only, as in the tree stage.
+set hold_margin 5
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+mend_hold -global_routing HB4xp67_ASAP7_75t_L
+set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+stage_report 5_1_grt
+set overflow [overflow $congestion]
+set file [open $report_dir/5_1_grt.rpt a]
+puts $file "Overflow         $overflow gcells"
+close $file
+puts "Overflow         $overflow gcells"
+
+set resolution [expr {[um [[$block getDieArea] xMax]] / 1200.0}]
+save_image -resolution $resolution \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {{Instances/StdCells/*} false} \
+  -display_option {{Nets/*} false} \
+  $report_dir/5_1_grt_congestion.png
+
+if {$overflow > 0} {
+  write_db $flow_out/5_1_grt_overflow.odb
+  utl::error FLW 60 "Global route leaves $overflow gcells over capacity."
+}
+
+write_db $flow_out/5_1_grt.odb

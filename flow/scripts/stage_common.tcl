@@ -1,0 +1,82 @@
+# =============================================================================
+# stage_common.tcl : reports and repairs shared by the back-end stages
+# =============================================================================
+
+proc corner_slack {corner min_max} {
+  set scene [sta::find_scene $corner]
+  set worst [sta::worst_slack_scene $scene $min_max]
+  set total [sta::total_negative_slack_scene_cmd $scene $min_max]
+  return [format "%8.1f ps worst, %10.1f ps total" \
+    [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+}
+
+proc physical_masters {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set signal 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
+      }
+    }
+    if {!$signal} {
+      dict set names [$master getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Slack at SS and FF, then the worst paths, into the stage's report
+proc stage_report {stage} {
+  global report_dir
+  set summary [list \
+    "Setup at SS  [corner_slack ss max]" \
+    "Hold at SS   [corner_slack ss min]" \
+    "Hold at FF   [corner_slack ff min]"]
+  puts "$stage\n[join $summary "\n"]"
+
+  set file $report_dir/$stage.rpt
+  set report [open $file w]
+  puts $report [join $summary "\n"]
+  close $report
+  report_checks -scenes ss -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $file
+  report_checks -scenes ss -path_delay min -group_path_count 3 >> $file
+  report_checks -scenes ff -path_delay min -group_path_count 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+}
+
+# repair_timing leaves ring inputs whose port net also feeds header logic,
+# since it will not split the port net. A delay cell goes straight ahead of
+# each such register pin, as long as the pin keeps 100 ps of setup slack.
+proc mend_hold {parasitics cell} {
+  set count 0
+  foreach pass {1 2 3 4} {
+    set pins {}
+    foreach corner {ss ff} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        dict set pins [get_full_name [$path_end pin]] 1
+      }
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    foreach name [dict keys $pins] {
+      set setup [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
+      if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 100} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+      lassign [$inst getLocation] x y
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
+        -buffer_name hold_mend_$count -net_name hold_mend_net_$count
+    }
+    estimate_parasitics $parasitics
+  }
+  puts "Hold mended with $count delay cells"
+  return $count
+}
