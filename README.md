@@ -22,7 +22,7 @@ design is **not signed off**: no whole sign-off run has been made yet.
 | Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | bench `test=workload` |
 | Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | bench `test=workload` |
 | Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +24.3 ps, placed, ideal clocks | run 3 |
-| Hold at SS and FF | slack >= 0 | +9.9 ps and +0.0 ps, placed, ideal clocks | run 3 |
+| Hold at SS and FF | slack >= 0 | +9.9 ps and +0.0 ps placed (run 3); -6.1 ps and -9.8 ps after the clock tree (run 5) | runs 3 and 5 |
 | Ring ports inside the stop | 320 ps (562 ps port delays) | met in the placed timing above | run 3 |
 | Size | about 47,000 cells | 40,698 synthesized, 44,230 placed with taps | runs 2 and 3 |
 | Utilization | 56% at RTL freeze | 63.5% placed (scan flops included) | run 3 |
@@ -31,7 +31,7 @@ design is **not signed off**: no whole sign-off run has been made yet.
 | Routing and grid layers | M1 to M7 only | grid on M1 to M7; signal routing not yet run | run 3 |
 | Static IR drop | at most 3% per rail | not yet measured by sign-off | none |
 | GDS layer check | no shape on V7 or above | no GDS yet | none |
-| Scan | 16 chains within 10% | flops replaced, chains not yet stitched | run 3 |
+| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulation not run yet | run 5 |
 | Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early run on the placed database passes | `make check` |
 
 
@@ -41,9 +41,9 @@ Closed: the specification, interface and review documents, the protocol
 models (`make model`), the full RTL at `QUEUE_DEPTH` 24, the testbench with
 its 12 runs and both throughput goals met, mutants in CI, the seven-layer
 platform, both SDC modes, synthesis, and the floorplan, grid, pins and
-placement with setup met at SS before the clock tree.
+placement with setup met at SS before the clock tree, scan stitching and a first clock tree.
 
-Open: scan stitching, the clock tree, routing, GDS, the whole sign-off run in
+Open: closing setup and hold after the clock tree, global and detailed routing after the tree, GDS, the whole sign-off run in
 both modes, coverage in CI and RTL freeze with the final outline. Each open
 item stands in `signoff/pending` with its figure.
 
