@@ -61,8 +61,8 @@ PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM) \
 define pnr_stamp
 $(PNR_STAMPS)/$(1).sha: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && echo '$(PNR_SETTINGS)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ sha256sum $(2) && echo '$(PNR_SETTINGS)'; } > $$@.new.$$$$$$$$ && \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # $(1) stage, $(2) script

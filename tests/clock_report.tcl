@@ -13,9 +13,10 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   exit 1
 }
 
-set ::clock_tree_built 1
 set corners {ss ff}
-load_stage $::env(CHECK_DB) $corners
+read_db $::env(CHECK_DB)
+read_corner_libs $corners
+apply_flow_settings
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -43,6 +44,7 @@ if {$routed} {
   estimate_parasitics -placement
   set source "placement estimate"
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # -----------------------------------------------------------------------------

@@ -41,8 +41,8 @@ set ratio [expr {($die_xh - $die_xl) / ($die_yh - $die_yl)}]
 result [expr {abs($ratio - 2.0) <= 0.02}] "outline ratio" \
   [format "%.3f x %.3f um, %.3f to 1" [expr {$die_xh - $die_xl}] [expr {$die_yh - $die_yl}] $ratio]
 
-# Cells, taps and macros over the core. The outline is sized at 56 % on the
-# synthesized netlist, and scan flops, repair and taps add to it.
+# Cells, taps and macros over the core. The outline is fixed at 56 % of the
+# routed design, and the tree and hold repair add to the placed figure.
 set cell_area  0.0
 set macro_area 0.0
 set unplaced   0
@@ -62,8 +62,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization >= 55.5 && $utilization <= 70.0}] "utilization" \
-  [format "%.2f %% (band 55.5 to 70), cells %.1f um2, macros %.1f um2" \
+result [expr {$utilization >= 48.0 && $utilization <= 60.0}] "utilization" \
+  [format "%.2f %% (band 48 to 60), cells %.1f um2, macros %.1f um2" \
     $utilization $cell_area $macro_area]
 result [expr {$unplaced == 0}] "every instance placed" "$unplaced unplaced"
 

@@ -5,8 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 
-set ::clock_tree_built 1
-load_stage $flow_out/5_1_grt.odb {ss ff}
+load_built_stage $flow_out/5_1_grt.odb {ss ff}
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -14,8 +13,6 @@ load_stage $flow_out/5_1_grt.odb {ss ff}
 
 set drc_report $report_dir/5_2_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $drc_report \
   -drc_report_iter_step 8 \
   -verbose 1
@@ -33,11 +30,13 @@ if {[file exists $drc_report]} {
   close $handle
 }
 
-estimate_parasitics -global_routing
+write_db $flow_out/5_2_route.odb
+
+# Extraction drops the router's patches, so it follows the database.
+read_extracted $report_dir/5_2_route.spef
+read_built_sdc
 stage_report 5_2_route
 set file [open $report_dir/5_2_route.rpt a]
 puts $file "Router violations $violations"
 close $file
 puts "Router violations $violations"
-
-write_db $flow_out/5_2_route.odb

@@ -5,8 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 
-set ::clock_tree_built 1
-load_stage $flow_out/5_2_route.odb {ss ff}
+load_built_stage $flow_out/5_2_route.odb {ss ff}
 
 set block [ord::get_db_block]
 set flavours {R L SL}
@@ -77,13 +76,21 @@ puts [exec tail -5 $report_dir/6_final_gds.log]
 # Layout picture
 # -----------------------------------------------------------------------------
 
+# Only M2 to M7 and the outlines are shown, since the device and M1
+# layers hide the routing at this scale.
 set picture_script $flow_out/6_final_picture.py
 set handle [open $picture_script w]
 puts $handle [join {
   "import pya"
+  "shown = {20, 30, 40, 50, 60, 70, 235}"
   "view = pya.LayoutView()"
   "view.load_layout(gds, True)"
   "view.load_layer_props(lyp)"
+  "node = view.begin_layers()"
+  "while not node.at_end():"
+  "    properties = node.current()"
+  "    properties.visible = properties.source_layer in shown and properties.source_datatype == 0"
+  "    node.next()"
   "view.max_hier()"
   "view.zoom_fit()"
   "view.save_image(png, int(width), int(height))"
@@ -100,11 +107,6 @@ exec klayout -zz \
 # Timing on extracted parasitics
 # -----------------------------------------------------------------------------
 
-set spef $flow_out/6_final.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+read_extracted $flow_out/6_final.spef
+read_built_sdc
 stage_report 6_final

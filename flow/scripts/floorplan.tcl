@@ -45,9 +45,11 @@ foreach inst [$block getInsts] {
 # Outline
 # -----------------------------------------------------------------------------
 
-# The die is twice as wide as it is tall and the core sits one margin inside
-# it. W = 3m + sqrt(m^2 + 2A) solves (W - 2m)(W/2 - 2m) = A for the die width.
-set utilization 0.56
+# The outline is fixed at RTL freeze. Cells after placement, scan flops, taps,
+# the tree and hold repair come to about 10,700 um2 with the macros, which is
+# 56 % of this core.
+set die_width   199.800
+set die_height  99.900
 set margin      1.08
 foreach lib [$db getLibs] {
   if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
@@ -57,14 +59,10 @@ foreach lib [$db getLibs] {
 set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_width   [expr {3 * $margin + sqrt($margin * $margin + 2 * $core_target)}]
-set rows        [expr {round(($die_width / 2 - 2 * $margin) / $row_height)}]
+set rows        [expr {int(($die_height - 2 * $margin) / $row_height + 1e-6)}]
 set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin}]
-set sites       [expr {round((2 * $die_height - 2 * $margin) / $site_width)}]
+set sites       [expr {int(($die_width - 2 * $margin) / $site_width + 1e-6)}]
 set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin}]
 
 set core_area [expr {$core_width * $core_height}]
 set planned   [expr {100 * ($cell_area + $macro_area) / $core_area}]

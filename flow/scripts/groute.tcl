@@ -5,10 +5,18 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 
-set ::clock_tree_built 1
-load_stage $flow_out/4_cts.odb {ss ff}
+load_built_stage $flow_out/4_cts.odb {ss ff}
 
 set block [ord::get_db_block]
+
+# Nets changed by a repair are routed again after legalisation.
+proc route_changes {} {
+  global congestion
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+}
 
 proc overflow {file} {
   if {![file exists $file]} {
@@ -26,18 +34,18 @@ proc overflow {file} {
 
 # The placed design routed with 0.25 on every layer at 49 % on M2, 45 % on M3,
 # 63 % on M4 and M6, 23 % on M5 and 6 % on M7. After the tree, the delay cells
-# and the scan wires, 0.45 on M2 and 0.30 on M3 left overflow that fifty
-# rounds did not clear, and 0.30 with 0.20 elsewhere still left six gcells one
-# track over on the horizontal layers, where the data ring bus crosses the
-# receive decoders west of the centre. M4 and M6 carry that bus, so they give
-# up the least.
+# and the scan wires, 0.25 with 0.15 on M4 and M6 still left 23 gcells over
+# capacity, most at the mouths of the receive macro channels west of the
+# centre, where the read data and the data ring bus meet. At 0.20, with 0.10
+# on M4 and M6, which carry the ring bus, the route closed in one pass at
+# 50 % on M2 and M3 and 57 % on M4.
 set adjustments {
-  M2 0.25
-  M3 0.25
-  M4 0.15
-  M5 0.25
-  M6 0.15
-  M7 0.25
+  M2 0.20
+  M3 0.20
+  M4 0.10
+  M5 0.20
+  M6 0.10
+  M7 0.20
 }
 foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -60,12 +68,11 @@ check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_built_sdc
 stage_report 5_1_grt_pre_repair
 
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+route_changes
 
 # The delay cells serve hold repair only, as in the tree stage.
 set hold_margin 5
@@ -76,9 +83,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 mend_hold -global_routing HB4xp67_ASAP7_75t_L
 set_dont_use $delay_cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+route_changes
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

@@ -28,6 +28,16 @@ proc driver_of {net} {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer beside its pin, so the long wires
+# from the ring pins to the slice centres are driven from inside. Inputs held
+# by case analysis (scan_en, scan_in, test_mode) are skipped here; the scan
+# inputs are buffered with their chains below.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
 # Scan flops by clock
 # -----------------------------------------------------------------------------
 
@@ -243,7 +253,6 @@ set total      [expr {[unit_count $core_units] + $apb_count}]
 # The APB flops join the strip that holds their centre, which then takes
 # correspondingly fewer core flops. Chain lengths differ by at most two.
 set apb_x [expr {[tcl::mathop::+ {*}[lmap unit $apb_units {lindex $unit 0}]] / max(1, [llength $apb_units])}]
-set apb_strip 0
 set seen 0
 foreach unit $core_units {
   if {[lindex $unit 0] >= $apb_x} {
@@ -347,22 +356,25 @@ foreach strip_units $strips chain $chain_of_strip {
     }
   }
 
-  # The RTL ties scan_out low through a port buffer. The buffer is kept and
-  # its tie cell is removed.
+  # The RTL ties scan_out low through buffers. The port buffer is kept, and
+  # the buffers and tie cell behind it are removed.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set driver   [driver_of [$out_port getNet]]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 44 "scan_out\[$chain\] is not driven by a port buffer."
   }
   set out_buffer [$driver getInst]
-  set tie_net [[$out_buffer findITerm A] getNet]
+  set net [[$out_buffer findITerm A] getNet]
   hang_input $out_buffer A $link
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-    set tie [[driver_of $tie_net] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set inst [[driver_of $net] getInst]
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      break
     }
+    set input [expr {[$inst findITerm A] eq "NULL" ? "NULL" : [[$inst findITerm A] getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
   }
 
   set last [lindex $members end]

@@ -80,3 +80,29 @@ proc mend_hold {parasitics cell} {
   puts "Hold mended with $count delay cells"
   return $count
 }
+
+# After the tree the port delays refer to a register near the mean arrival,
+# which is only found with parasitics in place. A stage therefore loads the
+# database first and reads the constraints once its parasitics exist, since a
+# second read would replace delays that carry a reference pin.
+proc load_built_stage {odb corners} {
+  read_db $odb
+  read_corner_libs $corners
+  apply_flow_settings
+  set_wire_rc -clock -layer M5
+}
+
+proc read_built_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+proc read_extracted {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
