@@ -13,12 +13,12 @@ all: synth
 FORCE:
 
 # Rewrites the stamp only when the hashed content changes, so the targets that
-# depend on it follow content and never file dates.
+# depend on it follow content and never file dates. The temporary file is the
+# shell's own, so two makes running at once cannot mix their stamps.
 define update_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # ------------------------------------------------------------------------------
@@ -99,3 +99,92 @@ check-own:
 	else \
 	  tail -1 $(CHECK_DIR)/xcheck_negative.log; echo "negative four-state check: failed as it must"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Layout figures
+# ------------------------------------------------------------------------------
+# SLVT share, utilization, scan chains and feed points of a database. A
+# database from before scan stitching needs CHECK_SCAN=0.
+CHECK_DB        ?= $(PNR_OUT)/6_final.odb
+CHECK_SCAN      ?= 1
+FEED_POINTS     ?= signoff/ring_stop.power.toml
+LAYOUT_NEGATIVE := $(BUILD_DIR)/checks_work/layout_figures
+
+.PHONY: layout-figures layout-figures-negative
+
+layout-figures: $(CHECK_DB)
+	CHECK_DB=$< CHECK_SCAN=$(CHECK_SCAN) FEED_POINTS=$(FEED_POINTS) \
+	  $(OPENROAD) -no_init -exit tests/layout_figures.tcl
+
+# A copy with 40 % SLVT cells, one scan flop's SI left open, chain 0 ending on
+# a flop named as a synchronizer's first stage, and a feed point gap on one VDD
+# strap must fail on each of them.
+layout-figures-negative: $(CHECK_DB)
+	@mkdir -p $(LAYOUT_NEGATIVE)
+	CHECK_DB=$< FEED_POINTS=$(FEED_POINTS) NEGATIVE_DIR=$(LAYOUT_NEGATIVE) \
+	  $(OPENROAD) -no_init -exit tests/layout_figures_negative.tcl > $(LAYOUT_NEGATIVE)/generate.log 2>&1
+	@CHECK_DB=$(LAYOUT_NEGATIVE)/layout_figures_bad.odb CHECK_SCAN=$(CHECK_SCAN) \
+	  FEED_POINTS=$(LAYOUT_NEGATIVE)/layout_figures_bad_feed_points.toml \
+	  $(OPENROAD) -no_init -exit tests/layout_figures.tcl > $(LAYOUT_NEGATIVE)/check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|INFO|N/A|LAYOUT)' $(LAYOUT_NEGATIVE)/check.log; \
+	missed=""; \
+	grep -q '^FAIL  SLVT share' $(LAYOUT_NEGATIVE)/check.log || missed="$$missed SLVT"; \
+	grep -q '^FAIL  feed points VDD' $(LAYOUT_NEGATIVE)/check.log || missed="$$missed feed"; \
+	if [ "$(CHECK_SCAN)" != 0 ]; then \
+	  grep -q '^FAIL  scan chains end at scan_out' $(LAYOUT_NEGATIVE)/check.log || missed="$$missed chain"; \
+	  grep -q '^FAIL  chain ends off synchronizers' $(LAYOUT_NEGATIVE)/check.log || missed="$$missed end"; \
+	fi; \
+	if [ $$status -ne 0 ] && [ -z "$$missed" ] && grep -q '^LAYOUT FIGURES FAIL' $(LAYOUT_NEGATIVE)/check.log; then \
+	  echo "negative layout figures: failed as they must"; \
+	else \
+	  echo "negative layout figures: not caught:$$missed"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The flow is rebuilt to the GDS, then the sign-off command and the own checks
+# run one after another. Each step runs whatever the steps before it gave, and
+# the target fails at the end if any of them failed.
+SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
+SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
+OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report \
+                 layout-figures layout-figures-negative check-own
+STEP_MAKE      = $(MAKE) --no-print-directory
+
+# $(1) step, $(2) command. The output goes to the terminal and to the step's
+# log, and the exit status to a file of its own.
+signoff_step = { $(2); echo $$? > $(SIGNOFF_STEPS)/$(1).status; } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log
+own_step     = $(call signoff_step,$(1),$(STEP_MAKE) $(1))
+
+.PHONY: signoff
+
+# Only SIGNOFF PASS counts for the command, since OPEN still leaves items on
+# the pending list.
+signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory finish
+	$(call signoff_step,signoff,$(SIGNOFF) --out $(SIGNOFF_OUT))
+	$(call own_step,layer-check)
+	$(call own_step,layer-check-negative)
+	$(call own_step,scan-shift)
+	$(call own_step,scan-shift-negative)
+	$(call own_step,clock-report)
+	$(call own_step,layout-figures)
+	$(call own_step,layout-figures-negative)
+	$(call own_step,check-own)
+	@failed=0; \
+	for step in signoff $(OWN_CHECKS); do \
+	  status=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo none); \
+	  detail="exit $$status"; \
+	  if [ $$step = signoff ]; then \
+	    detail=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/signoff.log | tail -1 | cut -d' ' -f1-2); \
+	    [ "$$detail" = "SIGNOFF PASS" ] && status=0 || status=1; \
+	    [ -n "$$detail" ] || detail="no verdict"; \
+	  fi; \
+	  if [ "$$status" = 0 ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s  %-24s %s\n' $$result $$step "$$detail"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "MAKE SIGNOFF FAIL ($$failed steps)"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS"

@@ -88,6 +88,30 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, asserted and released through two-flop synchronizers"
 
+# APB request into the core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req"]
+to     = ["u_regs.u_req_sync.stage_1_q"]
+reason = "request level from a bridge flop, held until the acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "request word loaded as the request rises and held until the acknowledge falls; the core reads it only in the cycle after the synchronized request rises"
+
+# Core response into the bridge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack", "u_regs.core_in_reset"]
+to     = ["u_apb_bridge.u_ack_sync.stage_1_q", "u_apb_bridge.u_core_in_reset_sync.stage_1_q"]
+reason = "acknowledge level and core reset status, each from a core flop"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "response word loaded in the access cycle and held while the acknowledge is high; the bridge samples it only after the synchronized acknowledge rises"
+
 # ------------------------------------------------------------------------------
 # Power, from the sustained workload's steady window
 # ------------------------------------------------------------------------------

@@ -9,12 +9,13 @@
 #               build/flow/reports/4_cts_scan_chains.txt, the order after the
 #               clock tree)
 #   --cut       ties one SI low in a copy of the netlist; the run must fail
+#   SCAN_SHIFT_WORK names the work folder (default build/check/scan_shift).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-work=$root/build/flow/scan_shift
+work=${SCAN_SHIFT_WORK:-$root/build/check/scan_shift}
 
 cut=0
 if [[ ${1:-} == --cut ]]; then
