@@ -24,8 +24,10 @@ $(eval $(call pnr_stamp,5_1_grt,$(PNR_OUT)/4_cts.odb $(PNR_SDC) $(BACKEND_COMMON
   $(PNR_SCRIPTS)/groute.tcl,$(PNR_OUT)/4_cts.odb))
 $(eval $(call pnr_stamp,5_2_route,$(PNR_OUT)/5_1_grt.odb $(PNR_SDC) $(BACKEND_COMMON) \
   $(PNR_SCRIPTS)/droute.tcl,$(PNR_OUT)/5_1_grt.odb))
-$(eval $(call pnr_stamp,6_final,$(PNR_OUT)/5_2_route.odb $(PNR_SDC) $(BACKEND_COMMON) \
-  $(PNR_SCRIPTS)/finish.tcl $(BACKEND_KLAYOUT),$(PNR_OUT)/5_2_route.odb))
+$(eval $(call pnr_stamp,5_3_eco,$(PNR_OUT)/5_2_route.odb $(PNR_SDC) $(BACKEND_COMMON) \
+  $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_names.tcl $(PNR_SCRIPTS)/eco_apply.tcl,$(PNR_OUT)/5_2_route.odb))
+$(eval $(call pnr_stamp,6_final,$(PNR_OUT)/5_3_eco.odb $(PNR_SDC) $(BACKEND_COMMON) \
+  $(PNR_SCRIPTS)/finish.tcl $(BACKEND_KLAYOUT),$(PNR_OUT)/5_3_eco.odb))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -43,6 +45,9 @@ $(PNR_OUT)/5_1_grt.odb: $(PNR_STAMPS)/5_1_grt.sha
 $(PNR_OUT)/5_2_route.odb: $(PNR_STAMPS)/5_2_route.sha
 	$(call pnr_run,5_2_route,droute.tcl)
 
+$(PNR_OUT)/5_3_eco.odb: $(PNR_STAMPS)/5_3_eco.sha
+	$(call pnr_run,5_3_eco,eco.tcl)
+
 $(PNR_OUT)/6_final.odb: $(PNR_STAMPS)/6_final.sha
 	$(call pnr_run,6_final,finish.tcl)
 
@@ -50,7 +55,7 @@ $(PNR_OUT)/6_final.odb: $(PNR_STAMPS)/6_final.sha
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: scan_stitch cts groute droute finish layout \
+.PHONY: scan_stitch cts groute droute eco finish layout \
         scan-shift scan-shift-negative layer-check layer-check-negative clock-report
 
 scan_stitch: $(PNR_OUT)/3_5_scan.odb
@@ -60,6 +65,8 @@ cts: $(PNR_OUT)/4_cts.odb
 groute: $(PNR_OUT)/5_1_grt.odb
 
 droute: $(PNR_OUT)/5_2_route.odb
+
+eco: $(PNR_OUT)/5_3_eco.odb
 
 finish: $(PNR_OUT)/6_final.odb
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 
-load_built_stage $flow_out/5_2_route.odb {ss ff}
+load_built_stage $flow_out/5_3_eco.odb {ss ff}
 
 set block [ord::get_db_block]
 set flavours {R L SL}
