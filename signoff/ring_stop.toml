@@ -79,6 +79,36 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ------------------------------------------------------------------------------
+
+# The chain ends carry no functional data in func mode, and the SDC keeps them
+# timed with zero delay against the mean clock arrival.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk flops to clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
+          "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+          "apb_pwdata[31]"]
+reason = "registers are word addressed and no writable field is wider than 8 bits; the bridge starts each access in the setup phase, so penable is not needed"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
