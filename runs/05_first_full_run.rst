@@ -97,6 +97,21 @@ Every check in the failed list failed only on its pending row. The pending
 list now holds the real misses, and the latch and the unread inputs are
 listed with their reasons.
 
+The project's own checks ran after it on the same database and GDS, and all
+passed, each negative case failing as it must:
+
+=================  ==========================================================
+Own check          Result
+=================  ==========================================================
+layer check        no shape on V7, M8, V8, M9 or V9 in the GDS
+scan shift         16 chains shifted through in 945 cycles on the final netlist
+layout figures     SLVT 1.78% (883 of 49,549), utilization 55.63%, chains 688
+                   to 689, feed points at most 12.6 um apart on 19 M7 straps
+clock report       clk at SS 316 to 357 ps over 10,951 registers, port
+                   registers 18.2 ps from the mean, macro pins 58.5 ps early
+four-state check   passes
+=================  ==========================================================
+
 4. Causes of the misses
 =======================
 

@@ -15,7 +15,10 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 3    placement                    +24.3        0.0       +0.0  0 (probe)               not run   44230  10075         `02_first_placement.rst`
 4    bench, mutants          n/a         n/a        n/a        n/a                     n/a       n/a    n/a           `03_mutants.rst`
 5    clock tree                    -0.8       -1.7       -9.8  not finished            not run   n/a    n/a           `04_first_clock_tree.rst`
+6    sign-off, fixed outline       -11.3      -16.3      -53.6  0                       0         49549  10690         `05_first_full_run.rst`
 ===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
-included. Area is the cell and macro area. Hold is the worst of SS and FF.
+included. Area is the cell and macro area. Hold is the worst of SS and FF,
+and from run 6 on the worst of both modes. Run 6 figures are sign-off's, on
+its own extraction of the final layout.

@@ -79,17 +79,6 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------------------
-# Ports outside the specification's budgets
-# ------------------------------------------------------------------------------
-
-# The chain ends carry no functional data in func mode, and the SDC keeps them
-# timed with zero delay against the mean clock arrival.
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.0]
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 

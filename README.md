@@ -9,43 +9,47 @@ on data, 14 two-port register-file macros, and an APB3 register block on its
 own clock. It is implemented flat on the ASAP7 PDK reduced to seven metal
 layers (M1 to M7) at 1.1 GHz.
 
-![Placed ring stop](runs/pictures/place.png)
+![Routed ring stop, M2 to M7](runs/pictures/final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 result and the run that gave it. Runs are recorded in `runs/runs.rst`. The
-design is **not signed off**: no whole sign-off run has been made yet.
+design is **not signed off**: the first whole sign-off run (run 6) ends in
+SIGNOFF FAIL, and its real misses are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | bench `test=workload` |
 | Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | bench `test=workload` |
-| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +24.3 ps, placed, ideal clocks | run 3 |
-| Hold at SS and FF | slack >= 0 | +9.9 ps and +0.0 ps placed (run 3); -6.1 ps and -9.8 ps after the clock tree (run 5) | runs 3 and 5 |
-| Ring ports inside the stop | 320 ps (562 ps port delays) | met in the placed timing above | run 3 |
-| Size | about 47,000 cells | 40,698 synthesized, 44,230 placed with taps | runs 2 and 3 |
-| Utilization | 56% at RTL freeze | 63.5% placed (scan flops included) | run 3 |
-| SLVT share | at most 28% of cells | 6.0% synthesized | run 2 |
-| Global routing | no overflow, ring bus on M4 and M6 | 0 overflow, M4 64%, M6 62% | run 3 |
-| Routing and grid layers | M1 to M7 only | grid on M1 to M7; signal routing not yet run | run 3 |
-| Static IR drop | at most 3% per rail | not yet measured by sign-off | none |
-| GDS layer check | no shape on V7 or above | no GDS yet | none |
-| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulation not run yet | run 5 |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early run on the placed database passes | `make check` |
-
+| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | **-11.3 ps** func, 2 endpoints (sign-off, extracted) | run 6 |
+| Hold at SS, TT and FF | slack >= 0 | **-0.8, -0.02 and -3.0 ps** func; **-53.6 ps** shift at SS | run 6 |
+| Ring ports inside the stop | 320 ps (562 ps port delays) | in the setup figure above | run 6 |
+| Clock | port registers near the mean arrival | skew 40.9 ps, port registers 18.2 ps from the mean (sign-off clocks passes) | run 6 |
+| Size | about 47,000 cells | 40,626 synthesized, 49,549 placed with taps, tree and repair | run 6 |
+| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.6% of the 197.64 x 97.74 um core | run 6 |
+| SLVT share | at most 28% of cells | 1.78% of the final cells (own script) | run 6 |
+| Routing and GDS layers | M1 to M7 only | 0 router violations; no shape on V7 or above (own layer check) | run 6 |
+| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.9 mW, M7 feed points | run 6 |
+| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 6 |
+| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist | run 6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, slack, electrical open | run 6 |
 
 ## Status
 
-Closed: the specification, interface and review documents, the protocol
-models (`make model`), the full RTL at `QUEUE_DEPTH` 24, the testbench with
-its 12 runs and both throughput goals met, mutants in CI, the seven-layer
-platform, both SDC modes, synthesis, and the floorplan, grid, pins and
-placement with setup met at SS before the clock tree, scan stitching and a first clock tree.
+The RTL is frozen and the outline fixed (run 6). The flow runs from the
+RTL to a seven-layer GDS, and `make signoff` runs the whole sign-off in both
+modes and the project's own checks. Open items, each in `signoff/pending`:
+the bench run `test=reset_core` fails on the synthesized netlist, setup and
+hold miss by a few picoseconds in func mode, the first flops of the scan
+chains miss hold in shift mode, four pins exceed the slew limit at SS, and
+`runs/signoff.csv` is not recorded yet.
 
-Open: closing setup and hold after the clock tree, global and detailed routing after the tree, GDS, the whole sign-off run in
-both modes, coverage in CI and RTL freeze with the final outline. Each open
-item stands in `signoff/pending` with its figure.
+Own checks stand beside the sign-off command for what it does not measure:
+the layer check of the GDS, the scan shift simulation, the SLVT share,
+utilization, chain lengths and feed-point spacing (`tests/layout_figures.tcl`),
+clock skew and insertion delay (`tests/clock_report.tcl`), and the four-state
+reset check. Each has a negative case that must fail.
 
 ## Layout of the repository
 
@@ -58,7 +62,7 @@ item stands in `signoff/pending` with its figure.
 | `scripts/` | derivation of the seven-layer platform from the installed kit |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check) |
+| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report) |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
 
@@ -77,7 +81,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make check` | the test command: bench, mutants, the flow through placement, early sign-off, own checks |
 | `make synth` | ORFS synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, scan flop replacement, power grid, pins and placement into `build/flow/` |
-| `make layout` | scan stitching, clock tree, routing and GDS (being brought up) |
+| `make layout` | scan stitching, clock tree, routing, ECO and GDS into `build/flow/` |
+| `make signoff` | rebuilds to the GDS, runs the whole sign-off and every own check; passes only on SIGNOFF PASS |
 | `make model` | runs both Murphi models (outside CI) |
 
 `build/` is not part of the repository. Every stage reruns when the content of
