@@ -95,7 +95,16 @@ The verdict line:
 
 Every check in the failed list failed only on its pending row. The pending
 list now holds the real misses, and the latch and the unread inputs are
-listed with their reasons.
+listed with their reasons. The whole run was then made again on the same
+database with ``--record``, which wrote ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF OPEN ring_stop (not signed off): 24 passed; open: gatesim, slack,
+  electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record
+
+ASAP7 has no antenna rules, so that check has nothing to judge.
 
 The project's own checks ran after it on the same database and GDS, and all
 passed, each negative case failing as it must:

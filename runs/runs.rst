@@ -21,4 +21,6 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 Cells are instances of the netlist or database, macros, ties and tap cells
 included. Area is the cell and macro area. Hold is the worst of SS and FF,
 and from run 6 on the worst of both modes. Run 6 figures are sign-off's, on
-its own extraction of the final layout.
+its own extraction of the final layout. ``signoff.csv`` beside this file is
+written by ``signoff run signoff/ring_stop.toml --record`` and holds the main
+figures that later runs are compared with.

@@ -15,8 +15,9 @@ layers (M1 to M7) at 1.1 GHz.
 
 The table gives each target of the specification against the measured
 result and the run that gave it. Runs are recorded in `runs/runs.rst`. The
-design is **not signed off**: the first whole sign-off run (run 6) ends in
-SIGNOFF FAIL, and its real misses are listed in `signoff/pending`.
+design is **not signed off**: the whole sign-off run of run 6 ends in
+SIGNOFF OPEN, with 24 checks passed and four open, each listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ SIGNOFF FAIL, and its real misses are listed in `signoff/pending`.
 | Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.9 mW, M7 feed points | run 6 |
 | DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 6 |
 | Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist | run 6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, slack, electrical open | run 6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; gatesim, slack, electrical and sdc open | run 6 |
 
 ## Status
 
@@ -43,7 +44,8 @@ modes and the project's own checks. Open items, each in `signoff/pending`:
 the bench run `test=reset_core` fails on the synthesized netlist, setup and
 hold miss by a few picoseconds in func mode, the first flops of the scan
 chains miss hold in shift mode, four pins exceed the slew limit at SS, and
-`runs/signoff.csv` is not recorded yet.
+the scan outputs have no port budget in func mode. `runs/signoff.csv` holds
+the figures of run 6, written by `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
 the layer check of the GDS, the scan shift simulation, the SLVT share,
