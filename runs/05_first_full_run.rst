@@ -131,16 +131,49 @@ buffer, so it delays the decode as well as the entry register that needed it.
 Placing hold cells on the entry register's own branch, as the tree stage
 already does for some ring inputs, removes that cost.
 
+Sign-off's worst setup path at SS, with the clock tree lines left out:
+
+::
+
+  Startpoint: ring_ccw_in_req[8] (input port clocked by clk)
+  Endpoint: u_req.ccw.slot_starved$_SDFF_PP0_
+                      0.5620    0.9235 ^ input external delay
+   1.3006   0.0157    0.0052    0.9286 ^ ring_ccw_in_req[8] (in)
+   1.6277   0.0536    0.0931    1.0217 ^ hold12042/Y (HB4xp67_ASAP7_75t_R)
+  28.0397   0.1607    0.0680    1.0897 ^ input6771/Y (BUFx2_ASAP7_75t_SL)
+   0.8497   0.0262    0.0870    1.1767 ^ _62273_/Y (AND4x1_ASAP7_75t_SL)
+                                1.1768   data arrival time
+                                -0.0113  slack (VIOLATED)
+
+Its worst hold path at FF, likewise:
+
+::
+
+  Startpoint: ring_ccw_in_dat[5] (input port clocked by clk)
+  Endpoint: u_dat.ccw.entry[5]$_DFF_P_
+                      0.0000    0.1795 v input external delay
+   0.9709   0.0058    0.0015    0.1811 v ring_ccw_in_dat[5] (in)
+  16.0019   0.0434    0.0185    0.1995 v input6638/Y (BUFx2_ASAP7_75t_L)
+            0.0698    0.0177    0.2172 v u_dat.ccw.entry[5]$_DFF_P_/D
+            0.0119    0.0017    0.2117 ^ u_dat.ccw.entry[5]$_DFF_P_/CLK
+                                -0.0030  slack (VIOLATED)
+
+The entry register is clocked 32 ps after the mean arrival that the port
+delays count from, and its input has no delay cell, because the global-route
+estimate of the port wire left it with positive hold slack.
+
 The shift-mode hold misses are the 16 first flops of the chains, whose
 ``scan_in`` paths are held at 0 by case analysis in the func SDC that the flow
-repairs against, so they never see hold repair. The FF hold misses of up to
-3.0 ps are ring entry registers where the extracted wires came out shorter than
-the global-route estimate.
+repairs against, so they never see hold repair.
 
 5. Not checked
 ==============
 
-DRC ran on 40 of the die's 200 windows, as the command chooses. The macros
+The run was made in a build folder that the session had filled stage by
+stage; each stage's content stamp matches the committed files, so ``make
+finish`` reruns nothing, but ``make signoff`` has not been run into an empty
+build folder (detailed routing alone takes about two hours). DRC ran on 40 of
+the die's 200 windows, as the command chooses. The macros
 are black boxes taken as their LEF pins, and the kit has no LVS deck, so LVS
 traced metal to the cells' pins. The gate-level failure of test=reset_core
 has not been traced to its cause.
