@@ -169,7 +169,7 @@ repairs against, so they never see hold repair.
 5. Not checked
 ==============
 
-The run was made in a build folder that the session had filled stage by
+The run was made in a build folder that had been filled stage by
 stage; each stage's content stamp matches the committed files, so ``make
 finish`` reruns nothing, but ``make signoff`` has not been run into an empty
 build folder (detailed routing alone takes about two hours). DRC ran on 40 of
