@@ -69,7 +69,7 @@ Check        Result
 bench        passes, 16 of 16
 coverage     100% of lines and branches
 mutants      96.7% and 100%
-gatesim      fails test=reset_core on the synthesized netlist
+gatesim      fails test=reset_core on the synthesized netlist only
 size         40,626 synthesized cells
 equiv, rtl   pass
 structure    a lockup latch and 27 unread APB inputs not yet listed
@@ -176,4 +176,5 @@ build folder (detailed routing alone takes about two hours). DRC ran on 40 of
 the die's 200 windows, as the command chooses. The macros
 are black boxes taken as their LEF pins, and the kit has no LVS deck, so LVS
 traced metal to the cells' pins. The gate-level failure of test=reset_core
-has not been traced to its cause.
+on the synthesized netlist has not been traced to its cause. The final
+netlist passes the same run from every start.

@@ -41,7 +41,8 @@ SIGNOFF OPEN, with 24 checks passed and four open, each listed in
 The RTL is frozen and the outline fixed (run 6). The flow runs from the
 RTL to a seven-layer GDS, and `make signoff` runs the whole sign-off in both
 modes and the project's own checks. Open items, each in `signoff/pending`:
-the bench run `test=reset_core` fails on the synthesized netlist, setup and
+the bench run `test=reset_core` fails on the synthesized netlist (the final
+netlist passes all 12 runs from every start), setup and
 hold miss by a few picoseconds in func mode, the first flops of the scan
 chains miss hold in shift mode, four pins exceed the slew limit at SS, and
 the scan outputs have no port budget in func mode. `runs/signoff.csv` holds
