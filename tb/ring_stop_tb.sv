@@ -590,19 +590,38 @@ module ring_stop_tb;
   // ===========================================================================
   // APB transfers
   // ===========================================================================
+  // The simulator runs a '<=' in the tasks of an initial block as a blocking
+  // '=' (INITIALDLY), so a bus drive in the time step of a pclk edge reaches
+  // the flops that this edge loads, each as the netlist's evaluation order
+  // falls. The bus is driven APB_DRIVE_NS after the edge instead, as a
+  // master's clock-to-output, and the calling process keeps its timing.
+  localparam real APB_DRIVE_NS = 1.0;
+
+  task automatic apb_idle_after_edge();
+    fork
+      begin
+        #(APB_DRIVE_NS);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join_none
+  endtask
+
   // status: 0 done, 1 ended by the APB reset
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               input bit at_edge, output logic [31:0] rdata, output bit error,
                               output int waits, output int status, output realtime setup_time);
     if (!at_edge) @(posedge pclk);
     setup_time  = $realtime;
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= write;
-    apb_paddr   <= addr;
-    apb_pwdata  <= wdata;
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
     waits  = 0;
     status = 0;
     rdata  = '0;
@@ -616,8 +635,7 @@ module ring_stop_tb;
       if (apb_pready) begin
         rdata = apb_prdata;
         error = apb_pslverr;
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_idle_after_edge();
         return;
       end
       waits++;
@@ -1887,8 +1905,7 @@ module ring_stop_tb;
 
   task automatic release_bus();
     @(posedge pclk);
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_idle_after_edge();
   endtask
 
   task automatic run_reset_apb();
