@@ -11,6 +11,8 @@ PNR_OUT            ?= build/flow
 PNR_SYNTH          ?= $(if $(SYNTH_DIR),$(SYNTH_DIR),build/synth)
 PNR_NETLIST        ?= $(PNR_SYNTH)/ring_stop.v
 PNR_SDC            ?= $(PNR_SYNTH)/ring_stop.sdc
+PNR_SHIFT_SDC      ?= constraints/shift.sdc
+PNR_LAYER_RC       ?= flow/layer_rc.tcl
 PNR_PLATFORM       ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR),build/platform/asap7_7m)
 PNR_LIB_DIR        ?= $(PNR_PLATFORM)/lib/NLDM
 PNR_SITE           ?= asap7sc7p5t
@@ -42,6 +44,8 @@ PNR_ENV = PLATFORM_DIR=$(PNR_PLATFORM) \
           THREADS=$(PNR_THREADS) \
           NETLIST=$(PNR_NETLIST) \
           SDC_FILE=$(PNR_SDC) \
+          SHIFT_SDC=$(PNR_SHIFT_SDC) \
+          LAYER_RC=$(PNR_LAYER_RC) \
           PLACE_SITE=$(PNR_SITE) \
           TAP_CELL_NAME=$(PNR_TAP_CELL) \
           DONT_USE_CELLS="$(PNR_DONT_USE)" \
@@ -76,7 +80,7 @@ define pnr_run
 endef
 
 $(eval $(call pnr_stamp,1_1_floorplan,$(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM_FILES) \
-  $(PNR_LIB_FILES) $(PNR_SCRIPTS)/load.tcl $(PNR_SCRIPTS)/floorplan.tcl,platform $(PNR_NETLIST)))
+  $(PNR_LIB_FILES) $(PNR_SCRIPTS)/load.tcl $(PNR_LAYER_RC) $(PNR_SCRIPTS)/floorplan.tcl,platform $(PNR_NETLIST)))
 $(eval $(call pnr_stamp,1_2_scan,$(PNR_OUT)/1_1_floorplan.odb $(PNR_SCRIPTS)/scan_replace.tcl,$(PNR_OUT)/1_1_floorplan.odb))
 $(eval $(call pnr_stamp,2_1_pdn,$(PNR_OUT)/1_2_scan.odb $(PNR_SCRIPTS)/pdn.tcl,$(PNR_OUT)/1_2_scan.odb))
 $(eval $(call pnr_stamp,2_2_pins,$(PNR_OUT)/2_1_pdn.odb $(PNR_SCRIPTS)/pins.tcl,$(PNR_OUT)/2_1_pdn.odb))

@@ -6,6 +6,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $::env(LIB_DIR)
 set flow_out     $::env(FLOW_OUT)
 set report_dir   $::env(REPORT_DIR)
+if {[info exists ::env(LAYER_RC)]} {
+  set layer_rc $::env(LAYER_RC)
+} else {
+  set layer_rc [file join [file dirname [info script]] .. layer_rc.tcl]
+}
 file mkdir $flow_out $report_dir
 
 set_thread_count $::env(THREADS)
@@ -85,8 +90,9 @@ proc read_corner_libs {corners} {
 # -----------------------------------------------------------------------------
 
 proc apply_flow_settings {} {
-  global platform_dir
+  global platform_dir layer_rc
   source $platform_dir/setRC.tcl
+  source $layer_rc
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
