@@ -70,9 +70,10 @@ set_input_delay  {*}$core -min 0   $tile_inputs
 set_output_delay {*}$core -max 410 $tile_outputs
 set_output_delay {*}$core -min 0   $tile_outputs
 
-# Scan outputs carry no functional data. A zero delay keeps the chain ends timed.
-set_output_delay {*}$core -max 0 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+# The chain ends carry no functional data. They sit among the tile ports on
+# the south edge and take the tile ports' budget.
+set_output_delay {*}$core -max 410 $scan_outputs
+set_output_delay {*}$core -min 0   $scan_outputs
 
 # ------------------------------------------------------------------------------
 # APB clock ports

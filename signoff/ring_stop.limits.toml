@@ -83,6 +83,13 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 8
 
+# Chain ends carry no data in functional mode. They sit among the tile ports
+# on the south edge and are held to the same budget.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.410]
+
 # Every port during scan shift at 100 MHz
 [[timing.port]]
 name      = "*"
@@ -106,3 +113,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 3
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 199.8 x 99.9 um, 56% utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 19959
+max    = 19961

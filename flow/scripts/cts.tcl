@@ -105,7 +105,7 @@ foreach pass {1 2 3} {
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$target - $mean > $gate_slack} {
-      set name "[string map {. _ \\ {}} [$gate getName]]_delay_$pass"
+      set name "[string map {. _ \\ {} \[ _ \] _} [$gate getName]]_delay_$pass"
       set clock_pin [$gate findITerm CLK]
       set input [$clock_pin getNet]
       set buffer [odb::dbInst_create $block $gate_buffer $name]
@@ -422,13 +422,18 @@ stage_report 4_cts_pre_repair
 # Hold repair covers some 1,500 ring and tile inputs, whose minimum delay
 # counts from the mean arrival, and a chain link between subtrees wherever
 # the 5 % derates exceed the clock-to-output. The delay cells serve it with
-# less area than buffers, so they are freed for this step only.
+# less area than buffers, so they are freed for this step only. Repair takes
+# the slowest cell for its area, and an HB4 on a ring entry branch added
+# 170 ps at SS where some 20 ps was needed at FF, so only HB1 and HB2 are
+# freed and a large fix takes several of them.
 set hold_margin 5
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use $delay_cells
+hold_off_port_nets
 repair_timing -hold -hold_margin $hold_margin -verbose
-mend_hold -placement HB4xp67_ASAP7_75t_L
+mend_hold -placement HB1xp67_ASAP7_75t_L
+hold_on_port_nets
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -76,32 +76,16 @@ puts [exec tail -5 $report_dir/6_final_gds.log]
 # Layout picture
 # -----------------------------------------------------------------------------
 
-# Only M2 to M7 and the outlines are shown, since the device and M1
-# layers hide the routing at this scale.
-set picture_script $flow_out/6_final_picture.py
-set handle [open $picture_script w]
-puts $handle [join {
-  "import pya"
-  "shown = {20, 30, 40, 50, 60, 70, 235}"
-  "view = pya.LayoutView()"
-  "view.load_layout(gds, True)"
-  "view.load_layer_props(lyp)"
-  "node = view.begin_layers()"
-  "while not node.at_end():"
-  "    properties = node.current()"
-  "    properties.visible = properties.source_layer in shown and properties.source_datatype == 0"
-  "    node.next()"
-  "view.max_hier()"
-  "view.zoom_fit()"
-  "view.save_image(png, int(width), int(height))"
-} "\n"]
-close $handle
-exec klayout -zz \
-  -rd gds=[file normalize $flow_out/6_final.gds] \
-  -rd lyp=[file normalize $platform_dir/KLayout/asap7.lyp] \
+# The macros, the merged cell area, the M7 straps and the feed points are
+# drawn from the DEF, with fill and the lower metals left out.
+set picture_lefs [concat [glob $platform_dir/lef/*tech*.lef] \
+  [lsort [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_*.lef]] [lsort [glob $platform_dir/lef/fakeregfile_*.lef]]]
+exec klayout -zz -r [file join [file dirname [info script]] final_picture.py] \
+  -rd def=[file normalize $flow_out/6_final.def] \
+  -rd lefs=[join [lmap lef $picture_lefs {file normalize $lef}] " "] \
+  -rd feed=[file normalize signoff/ring_stop.power.toml] \
   -rd png=[file normalize $report_dir/final.png] \
-  -rd width=1200 -rd height=600 \
-  -r $picture_script >@ stdout 2>@ stderr
+  -rd width=1000 > $report_dir/final_picture.log 2>@1
 
 # -----------------------------------------------------------------------------
 # Timing on extracted parasitics

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 
-load_built_stage $flow_out/4_cts.odb {ss ff}
+load_built_stage $flow_out/4_2_shift.odb {ss ff}
 
 set block [ord::get_db_block]
 
@@ -71,18 +71,28 @@ estimate_parasitics -global_routing
 read_built_sdc
 stage_report 5_1_grt_pre_repair
 
-repair_design
+# The slew limit is 320 ps at SS. The margin covers the gap between the
+# global-route estimate and the extraction, which left four pins over it.
+repair_design -slew_margin 10 -cap_margin 10
 route_changes
 
 # The delay cells serve hold repair only, as in the tree stage.
 set hold_margin 5
-set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use $delay_cells
+hold_off_port_nets
 repair_timing -hold -hold_margin $hold_margin -verbose
-mend_hold -global_routing HB4xp67_ASAP7_75t_L
+mend_hold -global_routing HB1xp67_ASAP7_75t_L
+hold_on_port_nets
 set_dont_use $delay_cells
+route_changes
+
+# Setup repair can take back a buffer that repair_design placed, which left a
+# BUFx2 driving 48 fF over 120 um at 323 ps of slew.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 route_changes
 check_placement -verbose
 

@@ -48,10 +48,31 @@ proc stage_report {stage} {
   report_design_area >> $file
 }
 
-# repair_timing leaves ring inputs whose port net also feeds header logic,
-# since it will not split the port net. A delay cell goes straight ahead of
-# each such register pin, as long as the pin keeps 100 ps of setup slack.
+# Hold repair would put its delay on a ring input's port net, ahead of the
+# port buffer, where it also delays the slot decode behind the buffer. The
+# port nets are held while repair_timing runs, and the registers that still
+# miss hold get a delay cell straight ahead of their own pin, as long as the
+# pin keeps 60 ps of setup slack.
+proc ring_input_nets {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match ring_c*_in_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend names [[$bterm getNet] getName]
+    }
+  }
+  return $names
+}
+
+proc hold_off_port_nets {} {
+  set_dont_touch [get_nets [ring_input_nets]]
+}
+
+proc hold_on_port_nets {} {
+  unset_dont_touch [get_nets [ring_input_nets]]
+}
+
 proc mend_hold {parasitics cell} {
+  set prefix hold_mend[string map {- _} $parasitics]
   set count 0
   foreach pass {1 2 3 4} {
     set pins {}
@@ -66,14 +87,14 @@ proc mend_hold {parasitics cell} {
     }
     foreach name [dict keys $pins] {
       set setup [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
-      if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 100} {
+      if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 60} {
         continue
       }
       set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
       lassign [$inst getLocation] x y
       incr count
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
-        -buffer_name hold_mend_$count -net_name hold_mend_net_$count
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     }
     estimate_parasitics $parasitics
   }
