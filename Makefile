@@ -72,6 +72,7 @@ model:
 
 -include $(PROJECT_DIR)/flow/pnr.mk
 -include $(PROJECT_DIR)/flow/backend.mk
+-include $(PROJECT_DIR)/flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Test command
@@ -149,7 +150,8 @@ layout-figures-negative: $(CHECK_DB)
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
 OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report \
-                 layout-figures layout-figures-negative check-own
+                 layout-figures layout-figures-negative abutment-check abutment-check-negative \
+                 abutment-timing abutment-timing-negative check-own
 STEP_MAKE      = $(MAKE) --no-print-directory
 
 # $(1) step, $(2) command. The output goes to the terminal and to the step's
@@ -165,6 +167,7 @@ signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_STEPS)
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory handoff
 	$(call signoff_step,signoff,$(SIGNOFF) --out $(SIGNOFF_OUT))
 	$(call own_step,layer-check)
 	$(call own_step,layer-check-negative)
@@ -173,6 +176,10 @@ signoff:
 	$(call own_step,clock-report)
 	$(call own_step,layout-figures)
 	$(call own_step,layout-figures-negative)
+	$(call own_step,abutment-check)
+	$(call own_step,abutment-check-negative)
+	$(call own_step,abutment-timing)
+	$(call own_step,abutment-timing-negative)
 	$(call own_step,check-own)
 	@failed=0; \
 	for step in signoff $(OWN_CHECKS); do \

@@ -139,3 +139,15 @@ reason = "response word loaded in the access cycle and held while the acknowledg
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# ------------------------------------------------------------------------------
+# Hand-off views, committed beside their generators
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/ring_stop.lef"
+built     = "build/handoff/ring_stop.lef"
+
+[[rebuilt]]
+committed = "handoff/ring_stop_*.lib"
+built     = "build/handoff/ring_stop_*.lib"
