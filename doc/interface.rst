@@ -330,7 +330,7 @@ is never sunk by any stop and passes unchanged.
 4.3 Receive room
 ----------------
 
-The receive capacity C is 32 for ``req``, 16 for ``snp`` and ``rsp`` and 128
+The receive capacity C is 32 for ``req``, 24 (QUEUE_DEPTH) for ``snp`` and ``rsp`` and 128
 for ``dat``. The stop never holds more than C flits of a class between the
 sink and the tile transfer. An entry freed by a tile transfer counts as free
 no later than the fourth cycle after the transfer. A flit for this stop may
@@ -666,3 +666,184 @@ is free.
 | Both resets at once                | Order of assertion and release is free. Each domain follows  |
 |                                    | its own reset.                                               |
 +------------------------------------+--------------------------------------------------------------+
+
+==========================
+10. Conflicts in one cycle
+==========================
+
+The cases below are those in which two requests meet on one register, slot or
+memory word in the same cycle, with the outcome derived from the RTL. The last
+column names the register or signal that decides each case, as module and
+signal name. Where section 9 lists the same event, its outcome stands and the
+table adds what decides it.
+
+The core edge of an access is the ``clk`` edge at the end of the one cycle in
+which ``reg_block.access`` is 1. It lies between the end of the setup phase
+and the completion, and the master cannot observe it.
+
+10.1 Registers
+--------------
+
+Bus accesses and core events meet at the registers as listed below.
+
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Case                           | Outcome                                                  | Decided by                             |
++================================+==========================================================+========================================+
+| Counter write (clear) at the   | The counter is 0 after the edge and the increment is     | reg_block.g_counter[k].count, where    |
+| core edge at which an          | lost. The write returns the count before the edge,       | rst or clear takes priority over the   |
+| increment of that counter is   | without that increment, and later events count from 0.   | increment, and reg_block.ack_rdata,    |
+| due                            | The lost increment is that of the events two cycles      | loaded from the count at the same edge |
+|                                | before the access cycle.                                 |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Counter read at the core edge  | The count before the edge is returned, and the increment | reg_block.ack_rdata, loaded at the     |
+| at which an increment is due   | is kept.                                                 | core edge while the counter adds       |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Write or read of STATUS while  | The two never meet. STATUS.id_valid and STATUS.id_locked | reg_block.write_error, which includes  |
+| its bits change                | change only at the core edge of a good STOP_ID or CTRL   | hit_status, reg_block.id_valid and     |
+|                                | write and at a core reset, and the bridge carries one    | id_locked, loaded only under           |
+|                                | access at a time. A STATUS write ends with apb_pslverr   | ctrl_write and stop_id_write, and      |
+|                                | and changes nothing. A read returns the bits as they     | apb_bridge.start, which waits for the  |
+|                                | stood before its own core edge.                          | previous acknowledge to fall           |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Configuration write (CTRL,     | Every cycle up to the core edge uses the old value, and  | reg_block.enable, stop_id, id_valid    |
+| STOP_ID, WAIT_LIMIT_c) while   | every later cycle the new one. A flit is judged for this | and g_wait_limit[c].limit, loaded at   |
+| the class control uses the     | stop, and a mark as its own, against the STOP_ID of the  | the core edge, ring_channel.in_for_me  |
+| value                          | cycle in which the slot was at the ring inputs, one      | and in_own_mark, decoded ahead of the  |
+|                                | cycle before its decision cycle. A head injected after   | entry register, and                    |
+|                                | the edge carries the new ID as src and takes its         | class_ctrl.inject_ok and wait_over     |
+|                                | direction from it. A WAIT_LIMIT_c below the current wait |                                        |
+|                                | count makes a reservation due from the next cycle.       |                                        |
+|                                | Against sinks, injections and reservations between the   |                                        |
+|                                | end of the setup phase and the completion, the order is  |                                        |
+|                                | free.                                                    |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+
+10.2 Resets and the APB handshake
+---------------------------------
+
+A reset meets a transfer as listed below. Both resets together follow
+section 9.
+
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Case                           | Outcome                                                  | Decided by                             |
++================================+==========================================================+========================================+
+| rst_n asserted while the       | One of three orders, set by what each side sees first.   | apb_bridge.refuse over                 |
+| bridge waits for the           | If the core carried out the access and the bridge sees   | apb_bridge.finish, since finish needs  |
+| acknowledge of an access       | the acknowledge before the core-in-reset flag, the       | core_in_reset_sync at 0,               |
+|                                | access completes normally, and a write is then undone by | reg_block.req_seen, reset to 1,        |
+|                                | the reset. If the bridge sees the flag first, or both at | reg_block.ack, reset to 0, and         |
+|                                | one pclk edge, the access ends with apb_pslverr in the   | reg_block.core_in_reset                |
+|                                | next cycle whether or not the core carried it out, and a |                                        |
+|                                | write that was carried out is undone by the reset. If    |                                        |
+|                                | the core is already in reset when the synchronized       |                                        |
+|                                | request arrives, the access is never carried out, not    |                                        |
+|                                | even after the reset, because the core ignores a request |                                        |
+|                                | that is still high when it leaves reset until that       |                                        |
+|                                | request has fallen.                                      |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| presetn asserted during an     | apb_pready and apb_pslverr are 0 from the first cycle of | apb_bridge.req at the pclk edge at     |
+| access                         | the bridge reset, and the completion is lost. If the     | which apb_bridge.prst reaches the      |
+|                                | bridge raised its request before it entered reset, the   | state machine, apb_bridge.pready and   |
+|                                | core carries out the access unless the core is in reset, | pslverr, gated by prst, and            |
+|                                | because the request stays high for at least one pclk     | apb_bridge.start, which waits for      |
+|                                | cycle, which the core synchronizer always catches at the | ack_sync to fall                       |
+|                                | specified clocks. Otherwise the access is not carried    |                                        |
+|                                | out. If apb_psel is still 1 after the reset, the bridge  |                                        |
+|                                | takes the access afresh once the first acknowledge has   |                                        |
+|                                | fallen, so an access can be carried out twice. A         |                                        |
+|                                | repeated write leaves the same state, except that a      |                                        |
+|                                | repeated counter clear also drops the events counted     |                                        |
+|                                | between the two clears.                                  |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Tile or ring transfer in the   | None completes. Every valid and ready output is 0 in     | ring_stop.port_rst, loaded from        |
+| cycle in which the core enters | that cycle, because its gate rises at the same edge as   | reset_sync.rst_next, which gates       |
+| reset                          | the reset of the logic behind it. A transfer at the edge | tx_path.tile_inject_ready,             |
+|                                | before completes, and its flit is lost with the others   | rx_path.tile_eject_valid and the valid |
+|                                | that the stop holds.                                     | and rsv bits of ring_channel.ring_out  |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+
+10.3 Ring slots and queues
+--------------------------
+
+Ring flits, the injection head, the receive room and the tile ports meet as
+listed below, per class.
+
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Case                           | Outcome                                                  | Decided by                             |
++================================+==========================================================+========================================+
+| Ring flit in the slot that the | The passing flit keeps the slot, whether it passes or    | class_ctrl.pass_empty, which gates     |
+| head would take (full after    | bounces, and the head waits. The stop never holds up or  | class_ctrl.inject,                     |
+| the sink step)                 | drops a passing flit to inject. The head's wait count    | class_ctrl.wait_count and              |
+|                                | rises by 1, and once it exceeds WAIT_LIMIT_c the next    | slot_reserve.mark                      |
+|                                | full, unmarked slot in the head's direction is reserved  |                                        |
+|                                | as in Ring Stop Specification, section 4.5.              |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Flit for this stop sinks from  | Both happen. The slot leaves with the injected flit      | class_ctrl.pass_empty, which counts a  |
+| the slot that the head takes   | (header of section 2.4), and the sunk flit goes to the   | sinking slot as empty,                 |
+|                                | sink register and is counted in SINK_COUNT_c. An own     | ring_channel.exit_next, where inject   |
+|                                | mark on the slot is cleared by the injection.            | selects the head over the entry        |
+|                                |                                                          | register, and ring_class.sink_word,    |
+|                                |                                                          | loaded from the entry register         |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Sink in one direction and      | Both happen without interaction. The sink updates the    | class_ctrl.sink and class_ctrl.inject, |
+| injection in the other         | free count and the round-robin bit, and the injection    | which share no register                |
+|                                | the queue head and its wait count.                       |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Reservation due on a slot      | Both apply. The slot leaves with its bounce count        | slot_reserve.mark, which needs only a  |
+| whose flit for this stop       | incremented and the own mark set.                        | full, unmarked slot                    |
+| bounces                        |                                                          | (class_ctrl.pass_full)                 |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Reservation cancelled (its     | No mark is made in that cycle, even on the returning     | slot_reserve.mark, which needs         |
+| slot returns without the own   | slot if it is full and unmarked. The next full, unmarked | slot_reserve.outstanding at 0, cleared |
+| mark) while another is due in  | slot from the following cycle on is reserved.            | at the end of the cycle                |
+| the same direction             |                                                          |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Starved flit bounces while a   | No hold is created. The flit's waiting bit is set for    | slot_hold.hold_create, which needs     |
+| hold pass is in flight (the    | one lap, but the pass in flight does not see it, because | search_busy at 0, and                  |
+| two cycles after a release)    | it reads the waiting bits as they stood at the end of    | slot_hold.stage_any and stage_first,   |
+|                                | the release cycle. A later pass can choose the slot.     | loaded from waiting in the first cycle |
+|                                |                                                          | of the pass                            |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Tile eject transfer and a sink | Both are counted in the same update, so the free count   | class_ctrl.free_count, loaded from     |
+| of the same class in one cycle | stays exact. The entry freed by the transfer can take a  | free_plus (which adds rx_path.rx_free, |
+|                                | flit from the second cycle after the transfer edge.      | one cycle after the transfer) less the |
+|                                |                                                          | sink, and class_ctrl.free_ge1 and      |
+|                                |                                                          | free_ge2                               |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Inject queue write and head    | Both happen, since each inject queue takes one write and | flop_fifo.count_next, and              |
+| injection in one cycle         | one read in a cycle. The flit written cannot be the head | sram_tx_queue.count_next with          |
+|                                | injected in that cycle, because it reaches the queue     | prefetch_count_next                    |
+|                                | through the inject skid buffer.                          |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Inject queue write and head    | The write waits, one cycle in a flop queue and two in a  | flop_fifo.not_full_q,                  |
+| injection in one cycle with    | macro queue, because the room flags are registered. The  | sram_tx_queue.not_full_q and           |
+| the queue full                 | flit stays in the inject skid buffer, and                | prefetch_count_q, and                  |
+|                                | tile_inject_<c>_ready falls if a second flit fills the   | skid_buffer.spare_empty_q              |
+|                                | buffer's spare entry.                                    |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Tile flit with dst of 24 or    | The flit is dropped and counted without waiting for      | tx_path.skid_ready, which is 1 for a   |
+| more while the inject queue is | room.                                                    | dropped flit whatever write_ready      |
+| full                           |                                                          | holds                                  |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Tile eject transfer while the  | Both happen. tile_eject_<c>_valid stays 1, and the next  | skid_buffer.out_free, which is 1 when  |
+| next flit reaches the eject    | flit is offered in the following cycle.                  | the output register is empty or taken  |
+| buffer                         |                                                          |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+
+10.4 Memories
+-------------
+
+The macro queues have one case of their own, listed below.
+
++--------------------------------+----------------------------------------------------------+----------------------------------------+
+| Case                           | Outcome                                                  | Decided by                             |
++================================+==========================================================+========================================+
+| Read and write of one macro    | Never happens. In a receive queue a read needs a nonzero | sram_rx_queue.not_empty_q with         |
+| word in one cycle              | count, and the class control lets no more flits in than  | class_ctrl.free_count, and             |
+|                                | the queue holds, so the two pointers are equal only when | sram_tx_queue.not_full_q and           |
+|                                | the queue is empty and no read starts. In an inject      | not_empty_q                            |
+|                                | queue a write needs the registered not-full flag and a   |                                        |
+|                                | read the not-empty flag, so the pointers differ whenever |                                        |
+|                                | both act. The macros are therefore never asked to        |                                        |
+|                                | resolve such a collision.                                |                                        |
++--------------------------------+----------------------------------------------------------+----------------------------------------+

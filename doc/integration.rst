@@ -1,0 +1,453 @@
+#####################
+Ring Stop Integration
+#####################
+
+=========
+1. Design
+=========
+
+The ring stop (``ring_stop``) is a hard block, placed once per tile, 24 times
+on the coherent ring. Each stop passes eight ring channels from its west edge
+to its east edge and back, and connects to its tile, an APB master, the
+clocks, the resets and the scan chains on its south edge. Neighbouring stops
+abut west edge to east edge, so their ring ports meet without wiring.
+
+Every figure in this document comes from run 6, the first full run to GDS,
+and will be replaced by the figures of a later run. The block is not signed
+off. Sign-off of run 6 ends in SIGNOFF OPEN, with 24 checks passed and four
+open (section 10).
+
+The function, registers and port behaviour are given in Ring Stop
+Interface, and the sizes, budgets and resets in Ring Stop Specification.
+
+=========================
+2. Placement and abutment
+=========================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle of 199.80 by 99.90 um with its origin at the
+lower left corner. The core is 197.64 by 97.74 um, inside a margin of
+1.08 um. Every stop is placed unrotated (``R0``), because the ring directions
+and the south pins rely on it.
+
+The edges carry the ports listed below.
+
+=====  ===========================================================  ======  =====
+Edge   Ports                                                        Layers  Pins
+=====  ===========================================================  ======  =====
+west   ``ring_cw_in_*``, ``ring_ccw_out_*``                         M4, M6  1,032
+east   ``ring_ccw_in_*``, ``ring_cw_out_*``                         M4, M6  1,032
+south  tile, APB, scan, ``clk``, ``pclk``, ``rst_n``, ``presetn``   M5        987
+north  none
+=====  ===========================================================  ======  =====
+
+2.2 Abutment
+------------
+
+Two stops abut at the same height, with the east edge of one on the west edge
+of the next. Bit i of ``ring_cw_out_x`` on the east edge then touches bit i of
+``ring_cw_in_x`` of the next stop, and bit i of ``ring_ccw_in_x`` touches bit
+i of ``ring_ccw_out_x``. Each pair of pins sits at the same height and on the
+same layer on both edges, so the two pins overlap at the shared edge. Where
+the ring closes between stops that do not abut, the chip routes these 1,032
+nets (516 in each direction), and their wire delay comes out of the setup
+margin of section 4.3.
+
+The abstract obstructs M1 to M7 over the whole outline. Nothing at the chip
+level may route over the block, and the block connects to the ring by
+abutment only.
+
+2.3 Pin shapes and pitch
+------------------------
+
+Every pin is a rectangle 0.2 um deep from the die edge, as wide as its
+layer's minimum width. The pins of run 6 are listed below.
+
+==========  =====  ==========  ===========  ==========================
+Edge        Layer  Width (nm)  Pitch (nm)   Range (um)
+==========  =====  ==========  ===========  ==========================
+west, east  M4             24           96  2.508 to 59.052 from south
+west, east  M6             32          128  2.508 to 59.052 from south
+south       M5             24  144 or more  3.564 to 196.620 from west
+==========  =====  ==========  ===========  ==========================
+
+The ring pins use every other M4 track and every other M6 track, taken
+together in order of height, so neighbouring pins alternate between the layers
+without a fixed pattern and the strip holds 18.2 pins per um. In run 6, 590 of
+the 1,032 pins on each ring edge are on M4 and 442 on M6, at the same heights
+on the west and east edges. The south pins are spread evenly over the M5
+tracks that clear the supply straps, at least two tracks apart, from the
+centre out to 3 um from each corner.
+
+============
+3. Pin order
+============
+
+3.1 Ring edges
+--------------
+
+The ring pins are ordered from the top of the strip down by class, and in
+each class from bit 0. The two directions alternate bit by bit, with the
+clockwise pin of each bit above the counterclockwise one. The classes take
+the heights listed below in run 6, which are the same on both edges.
+
+=====  ====  ==========================  ==========================  ====================  ====  ====
+Class  Pins  First (west, east)          Last (west, east)           Height (um)           M4    M6
+=====  ====  ==========================  ==========================  ====================  ====  ====
+dat     640  ring_cw_in_dat[0],          ring_ccw_out_dat[319],      59.052 to 24.012       366   274
+             ring_cw_out_dat[0]          ring_ccw_in_dat[319]
+req     184  ring_cw_in_req[0],          ring_ccw_out_req[91],       23.916 to 13.904       105    79
+             ring_cw_out_req[0]          ring_ccw_in_req[91]
+snp     128  ring_cw_in_snp[0],          ring_ccw_out_snp[63],       13.836 to 6.864         73    55
+             ring_cw_out_snp[0]          ring_ccw_in_snp[63]
+rsp      80  ring_cw_in_rsp[0],          ring_ccw_out_rsp[39],       6.828 to 2.508          46    34
+             ring_cw_out_rsp[0]          ring_ccw_in_rsp[39]
+=====  ====  ==========================  ==========================  ====================  ====  ====
+
+The order within a class on the west edge is therefore ``ring_cw_in_x[0]``,
+``ring_ccw_out_x[0]``, ``ring_cw_in_x[1]``, ``ring_ccw_out_x[1]`` and so on,
+and on the east edge ``ring_cw_out_x[0]``, ``ring_ccw_in_x[0]``,
+``ring_cw_out_x[1]``, ``ring_ccw_in_x[1]``. The exact height and layer of
+every pin are in the abstract.
+
+3.2 South edge
+--------------
+
+``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 6. The
+other south pins are placed from the centre outwards in the order listed
+below with their places in run 6,
+the eject ports under the receive macros to the west and the inject ports
+under the inject macros to the east. Within a group the bits of each bus run
+from bit 0 outwards, and the buses follow the order of their names (flit,
+poison, ready, valid for the tile ports).
+
+====  ==============================================  ====  ===================
+Side  Group, from the centre outwards                 Pins  x (um)
+====  ==============================================  ====  ===================
+west  ``rst_n``, ``test_mode``, ``scan_en``              3  99.660 to 98.556
+west  ``scan_in[0]`` to ``scan_in[15]``                 16  98.412 to 96.252
+west  ``tile_eject_dat_*``                             279  96.060 to 47.436
+west  ``tile_eject_req_*``                              79  47.292 to 32.700
+west  ``tile_eject_snp_*``                              51  32.556 to 22.044
+west  ``tile_eject_rsp_*``                              27  21.900 to 18.108
+west  ``apb_*``                                         81  17.964 to 4.668
+west  ``pclk``, ``presetn``                              2  4.524 and 3.564
+east  ``scan_out[0]`` to ``scan_out[15]``               16  100.476 to 103.068
+east  ``tile_inject_dat_*``                            275  103.260 to 161.004
+east  ``tile_inject_req_*``                             79  161.196 to 179.676
+east  ``tile_inject_snp_*``                             51  179.868 to 190.284
+east  ``tile_inject_rsp_*``                             27  190.476 to 196.620
+====  ==============================================  ====  ===================
+
+The APB pins run from the centre outwards as ``apb_paddr``, ``apb_penable``,
+``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``
+and ``apb_pwrite``.
+
+=========
+4. Clocks
+=========
+
+4.1 Clock ports
+---------------
+
+The block has two clock ports, asynchronous to each other in the functional
+mode. Their insertion delays in run 6 are listed below, as the mean arrival at
+the registers from the clock pin.
+
+=====  ======  ==============  ========  ========  ========  ======================
+Clock  Pin     Period          SS (ps)   TT (ps)   FF (ps)   Port registers, SS
+=====  ======  ==============  ========  ========  ========  ======================
+clk    south   909 ps, func       334.7     244.1     193.6  within 18.2 ps of mean
+pclk   south   10 ns              141.5     100.9      78.5  within 1.0 ps of mean
+=====  ======  ==============  ========  ========  ========  ======================
+
+The skew of ``clk`` over all its registers is 40.9 ps in run 6. Both clocks
+run at 10 ns in the shift mode. The macros' clock pins are placed on the
+register tree and arrive 58.5 ps ahead of the mean register arrival at SS in
+run 6.
+
+4.2 Port timing
+---------------
+
+Every port delay in the constraints counts from the mean clock arrival at the
+registers of its clock, not from the clock pin. The budgets inside the stop
+are listed below.
+
+================================  ======  =============  ===================
+Ports                             Clock   Inside (ps)    Port delay (ps)
+================================  ======  =============  ===================
+ring inputs and outputs           clk               320                  562
+tile inputs and outputs           clk               472                  410
+APB inputs and outputs            pclk            4,973                5,000
+every port, shift mode            both            5,973                4,000
+================================  ======  =============  ===================
+
+A neighbour therefore sees the ring outputs launched at the stop's mean
+register arrival, 334.7 ps after the ``clk`` pin at SS in run 6, and captures
+them at its own mean arrival. Both stops are the same block, and with the same
+edge at both ``clk`` pins the insertion delay cancels. Only the difference
+between the two pins counts against the abutment.
+
+4.3 Abutment margin
+-------------------
+
+The margin across an abutment follows from the worst ring figures of each
+stop's own sign-off. They are listed below for run 6.
+
+=====================================  ============  ==========
+Figure (run 6)                         Corner        Slack (ps)
+=====================================  ============  ==========
+worst output, setup (ring output)      SS                  +0.5
+worst ring input, setup                SS                 -11.3
+worst output of all, hold              FF                 +36.9
+worst ring input, hold                 FF                  -3.0
+=====================================  ============  ==========
+
+For setup, the sending stop spends at most 319.5 ps from its exit register to
+the pin and the receiving stop at most 331.3 ps from the pin to its entry
+register, 650.8 ps of the 882 ps left after the setup uncertainty. That leaves
+231.2 ps at SS in run 6 for a receiving ``clk`` pin that is earlier than the
+sending one. For hold, the outputs change at least 36.9 ps later than the hold
+check requires and the ring inputs need 3.0 ps more than it allows, which
+leaves 33.9 ps at FF in run 6 for a receiving ``clk`` pin that is later than
+the sending one. Every abutment carries both directions, so the ``clk`` pins
+of neighbouring stops must arrive within 33.9 ps of each other at FF, and hold
+at FF sets the bound. These bounds combine worst figures of different paths,
+so they are conservative. Run 6 timed no pair of stops together.
+
+=========
+5. Resets
+=========
+
+Both resets are active low and asynchronous, and may be asserted and released
+at any time and in any order. Each passes through a synchronizer in its own
+domain, for assertion as well as release, and reaches the logic 3 or 4 edges
+of its clock after the pin changes. The constraints bound the wire from each
+reset pin to its synchronizer to 909 ps and give it no hold check. The
+minimum lengths are those of Ring Stop Specification, section 10.5, and are
+listed below.
+
+=========  ======  ================================  ======================
+Reset      Domain  Minimum length                    At the specified clocks
+=========  ======  ================================  ======================
+rst_n      clk     64 ``clk`` and 4 ``pclk`` cycles  58.2 ns
+presetn    pclk    4 ``pclk`` and 8 ``clk`` cycles   40.0 ns
+=========  ======  ================================  ======================
+
+``test_mode`` at 1 holds both resets inactive, and in the shift mode the
+tester also holds ``rst_n`` and ``presetn`` high. A core reset of one stop
+alone loses the flits it holds and those that reach it during the reset, and
+the other stops recover by their lap rules. In normal use the ring is reset
+as a whole. The ports during and after each reset are given in Ring Stop
+Interface, section 8.
+
+======
+6. APB
+======
+
+The APB ports form an APB3 slave on ``pclk`` with a 12-bit byte address and
+32-bit data. ``apb_paddr[1:0]`` and ``apb_pwdata[31:8]`` are not read,
+because the registers are word addressed and no writable field is wider than
+8 bits. The bridge starts an access in the setup phase and does not read
+``apb_penable``, and the master must hold the address, direction and write
+data until ``apb_pready``. Each access completes after 2 to 5 wait states at
+the specified clocks, or none while the core is in reset. ``apb_pslverr``
+marks the error cases of Ring Stop Interface, section 7.2, and the register
+map is in section 6 of that document.
+
+The bridge passes every access to the core by a request and acknowledge
+handshake with synchronizers, so the chip needs no timing relation between
+``pclk`` and ``clk``. The APB port budget is 5 ns on each side against the
+mean ``pclk`` arrival.
+
+==============
+7. Scan hookup
+==============
+
+The flow inserts full scan in 16 chains, each from ``scan_in[k]`` to
+``scan_out[k]``. In run 6 the chains hold 688 or 689 flops each, 11,014 in
+all, and one lockup latch (``DLLx1_ASAP7_75t_R``) where the chain that holds
+the APB flops passes from ``pclk`` flops to ``clk`` flops. The macros are not
+in the chains. Run 6 shifted through every chain of the final netlist in 945
+cycles.
+
+The mode pins are set as listed below.
+
+==========  ========  ========  ===============================================
+Port        func      shift     Use
+==========  ========  ========  ===============================================
+scan_en     0         1         scan enable of the flops, test enable of the
+                                clock gates
+test_mode   0         1         holds both synchronized resets inactive
+scan_in     0         data      chain inputs
+scan_out    unused    data      chain outputs
+==========  ========  ========  ===============================================
+
+In the shift mode both clocks come from the tester at 100 MHz and in phase,
+and every port has 4 ns of input and output delay. In run 6 the first flop of
+every chain misses hold in the shift mode by up to 53.6 ps at SS, because
+hold repair runs in the func mode only. Until that is repaired, the tester
+must hold ``scan_in`` for at least 54 ps after the mean arrival of the chain's
+clock (about 390 ps after the ``clk`` pin at SS). The ``scan_out`` ports have
+no budget in the func mode yet (section 10). All scan pins are on the south
+edge (section 3.2).
+
+========
+8. Power
+========
+
+8.1 Grid and feed points
+------------------------
+
+The supply enters on M7 straps, which are the VDD and VSS pins of the
+abstract. Below them the grid has M5 straps in pairs at the same pitch, M6
+straps, and M1 and M2 rails. The M7 straps of run 6 are listed below.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+straps                          19 VDD and VSS pairs, vertical
+width, gap within a pair        0.544 um, 0.496 um
+pair pitch                      10.669 um
+VSS strap centres               3.087 to 195.129 um
+VDD strap centres               4.127 to 196.169 um
+length                          1.071 to 98.829 um
+==============================  ==========================================
+
+The chip supplies each strap at fixed feed points, placed by the feed-point
+script where an M6 strap of the same net crosses the M7 strap. Their
+coordinates are in ``signoff/ring_stop.power.toml``, which the script
+generates, and are summarized below for run 6.
+
+====  ======  ==========  ===============================================
+Net   Points  Per strap   Spacing along the strap
+====  ======  ==========  ===============================================
+VDD     304          16   12.6 um below 62 um, 3.15 um over the macro band
+VSS     285          15   12.6 um below 62 um, 3.15 um over the macro band
+====  ======  ==========  ===============================================
+
+The widest gap between feed points on one strap is 12.6 um in run 6, against
+the specification's limit of 20 um, and each strap end lies at most 10 um
+from its nearest point.
+
+8.2 Current and IR drop
+-----------------------
+
+Sign-off of run 6 gives 144.9 mW from the activity of the testbench's
+workload run. Power and IR drop are analysed at TT, whose supply in the kit is
+0.7 V, so each rail carries about 207 mA (144.9 mW / 0.7 V).
+The current per feed point is derived below from that figure, with the
+largest current in one grid segment from the IR analysis of run 6.
+
+====  ===========  ===============  ===============  =====================
+Net   Current      Mean per point   Mean per strap   Largest in one segment
+====  ===========  ===============  ===============  =====================
+VDD   207 mA       0.68 mA          10.9 mA          4.40 mA
+VSS   207 mA       0.73 mA          10.9 mA          4.35 mA
+====  ===========  ===============  ===============  =====================
+
+The static IR drop of run 6, with ideal supplies at the feed points, is
+listed below. Both worst points lie at a request receive macro.
+
+====  ========  =========  =========  ==========
+Net   Drop (%)  Drop (mV)  Limit (%)  Limit (mV)
+====  ========  =========  =========  ==========
+VDD       1.98       13.8          3          21
+VSS       2.08       14.5          3          21
+====  ========  =========  =========  ==========
+
+The specification gives the whole 3% of each rail to the block. The drops of
+the chip grid and the block add, so a chip that holds their sum to 3% has,
+with the drops of run 6, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
+down to the feed points. The macro models carry no power, so each macro is
+taken at 1.5 mW and whatever its Liberty states, and the power, current and IR
+figures are estimates.
+
+=================
+9. Hand-off views
+=================
+
+``make handoff`` builds the abstract, the Liberty models, the netlists, the
+SPEF and the SDC into ``build/handoff`` from the final database of the run,
+each tool session with 4 threads. The GDS is the flow's own. The abstract and
+the Liberty models are committed under ``handoff/``, and the other views are
+rebuilt from the repository. The views are listed below.
+
+=============  ===============================  ======================================
+View           Files                            Contents
+=============  ===============================  ======================================
+GDS            ``build/flow/6_final.gds``       full layout on M1 to M7, filler
+                                                cells, macros as empty cells
+abstract       ``ring_stop.lef``                outline, pins as placed, VDD and VSS
+                                                on the M7 straps, M1 to M7 obstructed
+Liberty        ``ring_stop_{ss,tt,ff}.lib``     timing model, one per corner
+netlist        ``ring_stop.v``                  gates without physical cells
+power netlist  ``ring_stop_power.v``            gates with supply pins and tap cells
+SPEF           ``ring_stop_{ss,tt,ff}.spef``    parasitics of the final layout
+SDC            ``ring_stop_{func,shift}.sdc``   constraints as read on the layout
+=============  ===============================  ======================================
+
+Each view is made as follows.
+
+* The GDS is written by the flow's last stage (``make layout``) from the
+  final DEF with the kit's cell layouts, on the technology cut to M1 to M7.
+  The kit ships no layout for the register files, so they are empty cells of
+  their own names. A project check finds no shape on V7 or above in the GDS
+  of run 6.
+* The abstract is written from the final database and checked to have one
+  pin for every port, pins on M1 to M7 only, and VDD and VSS on M7. The
+  obstruction covers the whole outline on every metal.
+* Each Liberty model is written by ``write_timing_model`` from the final
+  database, in a session that loads only its own corner, on parasitics
+  extracted with the seven-layer rules. The session reads the functional
+  constraints without their driving cell, because the writer would otherwise
+  add that cell's delay to every arc, so the chip supplies its own drive.
+  Clocks are propagated and the constraints' OCV derates are in every arc.
+  The macros have a typical view only, so every figure on a path through
+  them is an estimate.
+* Both netlists are written from the final database. The power netlist keeps
+  the tap cells, which tie the wells to the supplies, and drops the fill.
+* The SPEF is one extraction with the seven-layer rules, written once for
+  each corner, because ASAP7 has one set of RC rules.
+* Each SDC is the mode's constraints as read on the final database and its
+  parasitics, in a session of its own, with the port delays resolved against
+  the mean clock arrival at SS, TT and FF.
+
+================
+10. Not checked
+================
+
+The checks below were not made on run 6, or were made only in part.
+
+* Four sign-off checks are open. The testbench run ``test=reset_core``
+  fails on the synthesized netlist, while the final netlist passes every run
+  (gatesim). Setup misses by 11.3 ps at SS and hold by 0.8 and 3.0 ps at SS
+  and FF on ring inputs, and hold in the shift mode misses by 53.6 ps on the
+  first flops of the chains (slack). Four pins exceed the 320 ps slew limit
+  at SS, the worst at 337 ps (electrical). The ``scan_out`` ports have no port
+  budget in the func mode (sdc).
+* ASAP7 has no antenna rules, so the antenna check had nothing to judge.
+* DRC ran on 40 of the die's 200 windows, as the sign-off command chooses.
+  Its 65,525 markers in 16 rules that stock blocks break too are not judged.
+* The macros are black boxes. The GDS holds no layout for them, DRC and LVS
+  see only their LEF pins, and the kit has no LVS deck, so LVS traced the
+  metal to the cells' pins.
+* The macros have a typical Liberty view only, derated by 10%, and carry no
+  power. Macro path timing, power, current and IR drop are estimates.
+* The power comes from a simulation without cell delays, so glitch power is
+  left out.
+* Current density in the grid is not judged, by sign-off or by a project
+  check.
+* SS, TT and FF share one extraction, because the kit has one set of RC
+  rules (111 pF of wire capacitance at every corner).
+* The GDS has no metal fill, only filler cells.
+* Run 6 timed and checked no pair of stops together. The abutment margin of
+  section 4.3 is derived from the figures of one stop.
+* No capture mode is timed and no test patterns are generated. Only the
+  shift mode is constrained for test.
+* ``make signoff`` has not been run into an empty build folder. Run 6 was
+  built stage by stage, and each stage's content stamp matches the committed
+  files.
+* The hand-off views are not compared with the sign-off figures.

@@ -9,7 +9,7 @@ on data, 14 two-port register-file macros, and an APB3 register block on its
 own clock. It is implemented flat on the ASAP7 PDK reduced to seven metal
 layers (M1 to M7) at 1.1 GHz.
 
-![Routed ring stop, M2 to M7](runs/pictures/final.png)
+![Routed ring stop of run 6: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
 
 ## Targets and results
 
@@ -35,18 +35,23 @@ SIGNOFF OPEN, with 24 checks passed and four open, each listed in
 | DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 6 |
 | Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist | run 6 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; gatesim, slack, electrical and sdc open | run 6 |
+| Gate-level bench | every run passes on both netlists | 12 of 12 runs from every start on the synthesized and the final netlist (`signoff run --only gatesim,bench`) | run 6 netlists, commit of this row |
 
 ## Status
 
 The RTL is frozen and the outline fixed (run 6). The flow runs from the
 RTL to a seven-layer GDS, and `make signoff` runs the whole sign-off in both
-modes and the project's own checks. Open items, each in `signoff/pending`:
-the bench run `test=reset_core` fails on the synthesized netlist (the final
-netlist passes all 12 runs from every start), setup and
-hold miss by a few picoseconds in func mode, the first flops of the scan
-chains miss hold in shift mode, four pins exceed the slew limit at SS, and
-the scan outputs have no port budget in func mode. `runs/signoff.csv` holds
-the figures of run 6, written by `signoff run --record`.
+modes, builds the hand-off views (`make handoff`) and runs the project's own
+checks. Run 7 (`runs/06_closure_groute.rst`) carries the fixes for the misses
+of run 6 to global route: wire capacitance fitted to the seven-layer
+extraction, hold delay kept off the ring input port nets, hold repair of the
+scan inputs with the shift constraints, and the tile ports' budget on the scan
+outputs in func mode. It reached -4.9 ps of setup at SS and met hold at global
+route; its detailed route has not run, so the routed figures in the table are
+still those of run 6. The gate-level bench miss of run 6 was a drive race in
+the testbench, fixed there. Open items, each in `signoff/pending`: setup and
+hold in both modes until a routed run shows the fixes, and slew on one net.
+`runs/signoff.csv` holds the figures of run 6, written by `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
 the layer check of the GDS, the scan shift simulation, the SLVT share,
@@ -65,7 +70,8 @@ reset check. Each has a negative case that must fail.
 | `scripts/` | derivation of the seven-layer platform from the installed kit |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report) |
+| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report, abutment) |
+| `handoff/` | abstract LEF and Liberty models of run 6, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
 
@@ -85,7 +91,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make synth` | ORFS synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, scan flop replacement, power grid, pins and placement into `build/flow/` |
 | `make layout` | scan stitching, clock tree, routing, ECO and GDS into `build/flow/` |
-| `make signoff` | rebuilds to the GDS, runs the whole sign-off and every own check; passes only on SIGNOFF PASS |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC into `build/handoff/` |
+| `make signoff` | rebuilds to the GDS and the hand-off views, runs the whole sign-off and every own check; passes only on SIGNOFF PASS |
 | `make model` | runs both Murphi models (outside CI) |
 
 `build/` is not part of the repository. Every stage reruns when the content of
