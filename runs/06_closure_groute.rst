@@ -1,6 +1,6 @@
-###############################################
-Run 7: estimate against extraction, hold placing
-###############################################
+########################################################
+Runs 7 and 8: estimate against extraction, hold placing
+########################################################
 
 Run 7 carries the fixes for the misses of run 6 up to global route. Its
 detailed route was started and stopped at once, because the session had no
@@ -113,10 +113,39 @@ Three pins on one net (a BUFx2 driving 48 fF over 120 um) stay at up to
 322.6 ps of slew after ``repair_design -slew_margin 10``, run once more after
 timing repair.
 
-5. Not run
+5. Run 8: delay cells on their load
+===================================
+
+Run 8 moves every delay cell with a single load (not a macro) onto that load
+after ``repair_timing -hold``, legalises, and repairs hold once more, in the
+tree stage and at global route (``pull_hold_cells`` in
+``flow/scripts/stage_common.tcl``). The port buffer then drives the wire to
+the entry register, and the delay cell drives only the register pin. 2,027
+cells moved in the tree stage and 2,365 at global route, and 24 more were
+needed at global route.
+
+=====================  ================  ================
+Stage                  Run 7             Run 8
+=====================  ================  ================
+tree, setup            -4.9 / -12.9      +0.8 / 0.0
+tree, hold SS / FF     +1.0 / +2.7       +1.0 / +2.7
+shift, func after it   -4.9 / -12.9      +0.8 / 0.0
+global route, before   -67.7 / -2334.7   -51.3 / -782.6
+global route, setup    -4.9 / -6.8       +3.9 / 0.0
+global route, hold     +3.9 / 0.0        +2.6 / 0.0
+overflow               0                 0
+=====================  ================  ================
+
+At global route the ring entry registers left the worst list. The worst
+path is now ``ring_ccw_in_rsp[6]`` to ``u_rsp.ccw.slot_own_mark`` at +3.9
+ps, then a ring output at +10.2 ps. Usage is M2 39.2 %, M3 42.2 %, M4 52.3 %,
+M5 22.9 %, M6 44.6 %, M7 4.3 % (``pictures/run7_groute_congestion.png`` is
+run 8's map). The three slew pins of run 7 remain (323.0 ps worst).
+
+6. Not run
 ==========
 
-Detailed route, the ECO, the GDS and sign-off were not run on run 7. The
+Detailed route, the ECO, the GDS and sign-off were not run on runs 7 and 8. The
 func SDC now gives the scan outputs the tile ports' budget of 410 ps, as the
 specification's limits require. The early sign-off of the placed database
 passes lock, placement, constrained, exceptions and sdc.

@@ -17,6 +17,7 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 5    clock tree                    -0.8       -1.7       -9.8  not finished            not run   n/a    n/a           `04_first_clock_tree.rst`
 6    sign-off, fixed outline       -11.3      -16.3      -53.6  0                       0         49549  10690         `05_first_full_run.rst`
 7    global route                   -4.9       -6.8       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
+8    global route                   +3.9        0.0       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
 ===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells

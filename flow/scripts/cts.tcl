@@ -432,6 +432,10 @@ repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use $delay_cells
 hold_off_port_nets
 repair_timing -hold -hold_margin $hold_margin -verbose
+pull_hold_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -verbose
 mend_hold -placement HB1xp67_ASAP7_75t_L
 hold_on_port_nets
 set_dont_use $delay_cells

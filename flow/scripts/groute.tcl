@@ -84,6 +84,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use $delay_cells
 hold_off_port_nets
 repair_timing -hold -hold_margin $hold_margin -verbose
+pull_hold_cells
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -verbose
 mend_hold -global_routing HB1xp67_ASAP7_75t_L
 hold_on_port_nets
 set_dont_use $delay_cells

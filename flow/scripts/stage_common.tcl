@@ -71,6 +71,36 @@ proc hold_on_port_nets {} {
   unset_dont_touch [get_nets [ring_input_nets]]
 }
 
+# Repair places a delay cell beside the driver, so on a ring entry branch it
+# drove the whole wire to a register 50 um away and added 172 ps at SS where
+# 20 ps was needed. Each delay cell with one load is moved onto that load,
+# and the port buffer drives the wire instead.
+proc pull_hold_cells {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $loads 0] getMaster] isBlock]} {
+      continue
+    }
+    $inst setLocation {*}[[lindex $loads 0] getLocation]
+    incr moved
+  }
+  puts "Delay cells moved onto their load: $moved"
+  return $moved
+}
+
 proc mend_hold {parasitics cell} {
   set prefix hold_mend[string map {- _} $parasitics]
   set count 0

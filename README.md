@@ -42,13 +42,14 @@ SIGNOFF OPEN, with 24 checks passed and four open, each listed in
 The RTL is frozen and the outline fixed (run 6). The flow runs from the
 RTL to a seven-layer GDS, and `make signoff` runs the whole sign-off in both
 modes, builds the hand-off views (`make handoff`) and runs the project's own
-checks. Run 7 (`runs/06_closure_groute.rst`) carries the fixes for the misses
+checks. Runs 7 and 8 (`runs/06_closure_groute.rst`) carry the fixes for the misses
 of run 6 to global route: wire capacitance fitted to the seven-layer
 extraction, hold delay kept off the ring input port nets, hold repair of the
 scan inputs with the shift constraints, and the tile ports' budget on the scan
-outputs in func mode. It reached -4.9 ps of setup at SS and met hold at global
-route; its detailed route has not run, so the routed figures in the table are
-still those of run 6. The gate-level bench miss of run 6 was a drive race in
+outputs in func mode. Run 8 adds delay cells moved onto their load, and
+reached +3.9 ps of setup at SS with hold met and no overflow at global route.
+Neither detailed route has run, so the routed figures in the table are still
+those of run 6. The gate-level bench miss of run 6 was a drive race in
 the testbench, fixed there. Open items, each in `signoff/pending`: setup and
 hold in both modes until a routed run shows the fixes, and slew on one net.
 `runs/signoff.csv` holds the figures of run 6, written by `signoff run --record`.
