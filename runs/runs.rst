@@ -18,6 +18,7 @@ Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route over
 6    sign-off, fixed outline       -11.3      -16.3      -53.6  0                       0         49549  10690         `05_first_full_run.rst`
 7    global route                   -4.9       -6.8       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
 8    global route                   +3.9        0.0       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
+9    rerouted ECO on run 6     n/a        n/a        n/a        n/a                     DRT-1231  n/a    n/a           `07_eco_reroute.rst`
 ===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
