@@ -23,11 +23,11 @@ $(eval $(call pnr_stamp,4_cts,$(PNR_OUT)/3_5_scan.odb $(PNR_SDC) $(BACKEND_COMMO
 $(eval $(call pnr_stamp,4_2_shift,$(PNR_OUT)/4_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(BACKEND_COMMON) \
   $(PNR_SCRIPTS)/shift_hold.tcl $(PNR_SCRIPTS)/func_report.tcl,$(PNR_OUT)/4_cts.odb))
 $(eval $(call pnr_stamp,5_1_grt,$(PNR_OUT)/4_2_shift.odb $(PNR_SDC) $(BACKEND_COMMON) \
-  $(PNR_SCRIPTS)/groute.tcl,$(PNR_OUT)/4_2_shift.odb))
+  $(PNR_SCRIPTS)/groute.tcl $(PNR_SCRIPTS)/slew.tcl,$(PNR_OUT)/4_2_shift.odb))
 $(eval $(call pnr_stamp,5_2_route,$(PNR_OUT)/5_1_grt.odb $(PNR_SDC) $(BACKEND_COMMON) \
   $(PNR_SCRIPTS)/droute.tcl,$(PNR_OUT)/5_1_grt.odb))
 $(eval $(call pnr_stamp,5_3_eco,$(PNR_OUT)/5_2_route.odb $(PNR_SDC) $(BACKEND_COMMON) \
-  $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_names.tcl $(PNR_SCRIPTS)/eco_apply.tcl,$(PNR_OUT)/5_2_route.odb))
+  $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_names.tcl $(PNR_SCRIPTS)/eco_apply.tcl $(PNR_SCRIPTS)/slew.tcl,$(PNR_OUT)/5_2_route.odb))
 $(eval $(call pnr_stamp,6_final,$(PNR_OUT)/5_3_eco.odb $(PNR_SDC) $(BACKEND_COMMON) \
   $(PNR_SCRIPTS)/finish.tcl $(PNR_SCRIPTS)/final_picture.py signoff/ring_stop.power.toml \
   $(BACKEND_KLAYOUT),$(PNR_OUT)/5_3_eco.odb))

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
 load_built_stage $flow_out/5_2_route.odb {ss ff}
 
@@ -20,22 +21,236 @@ stage_report 5_3_eco_before
 # -----------------------------------------------------------------------------
 
 # A routed database takes only changes that keep every wire, and the threshold
-# flavours share one layout. Rerouting a sized or buffered ECO failed here,
-# once in repair on the stored guides (RSZ-0074) and once in the detailed
-# router, which saw two million violations after the incremental global
-# route. In this session the router's callbacks also strip the wires of every
-# net on a swapped cell, so the swaps are only chosen here and applied to the
-# routed database by a plain session of their own.
+# flavours share one layout. A sized or buffered ECO needs a new detailed
+# route, and the detailed router, started on a database whose unchanged nets
+# keep their wires, routes every net again from its guides (see the run
+# records), which takes as long as the first route. The swaps are therefore
+# chosen here, on the extraction, and applied to the routed database by a
+# plain session of their own, since in this session the router's callbacks
+# strip the wires of every net on a swapped cell.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
+
+# Setup: repair_timing swaps to faster flavours only.
 repair_timing -setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
-# Another drive strength has other pins, so only a change of flavour is kept.
+# Another drive strength has other pins, so any change but a flavour is taken
+# back at once, which keeps the estimates below equal to what is applied.
+proc take_back_sizing {} {
+  global masters
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before [dict get $masters [$inst getName]]
+    set after  [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(SL|L|R)$} $before {}] ne [regsub {_ASAP7_75t_(SL|L|R)$} $after {}]} {
+      puts "ECO change taken back: [$inst getName] $before -> $after"
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc flavour {master_name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
+    return $tag
+  }
+  return {}
+}
+
+proc flavour_master {master_name tag} {
+  return [[ord::get_db] findMaster [regsub {_ASAP7_75t_(SL|L|R)$} $master_name _ASAP7_75t_$tag]]
+}
+
+proc sequential {master_name} {
+  return [regexp {^(S?DFF|SDF|DHL|DLL|ICG|ASYNC)} $master_name]
+}
+
+proc worst_setup_through {pin} {
+  set path_end [lindex [find_timing_paths -through $pin -path_delay max -scenes ss] 0]
+  if {$path_end eq ""} {
+    return 1e9
+  }
+  return [get_property $path_end slack]
+}
+
+puts "ECO sizing changes taken back [take_back_sizing]"
+
+# Slew: the driver of a pin over the limit goes to the next faster flavour,
+# whose stronger drive sharpens the edge.
+set slew_swaps 0
+set slew_left  {}
+foreach pass {1 2 3} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [sta_pin $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 84 "Slew violator $name names [llength $pin] pins."
+    }
+    foreach term [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [$term getInst]
+      }
+    }
+  }
+  set slew_left [dict keys $drivers]
+  set swapped 0
+  foreach inst [dict values $drivers] {
+    set name [[$inst getMaster] getName]
+    set next [dict get {R L L SL SL {} {} {}} [flavour $name]]
+    if {$next eq ""} {
+      continue
+    }
+    puts "Slew: [$inst getName] $name -> $next"
+    $inst swapMaster [flavour_master $name $next]
+    incr swapped
+  }
+  incr slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+set slew_left [slew_violators]
+puts "Slew: flavour swaps $slew_swaps, pins still over the limit [llength $slew_left]"
+
+# Hold: combinational cells on a path short of hold go to the next slower
+# flavour, one a path and pass from the endpoint back, until the path has 3 ps
+# (sign-off's extraction read up to 0.7 ps apart from the flow's on run 6),
+# as long as every path through the cell keeps 5 ps of setup at SS. A swap that breaks it, or puts a pin
+# over the slew limit, is taken back.
+proc worst_hold_to {pin} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0]
+    if {$path_end ne ""} {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc worst_hold_through {pin} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min -scenes $corner] 0]
+    if {$path_end ne ""} {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc capture_flavour {pin} {
+  global setup_guard slew_left
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set original [[$inst getMaster] getName]
+  if {[flavour $original] eq "" || ![sequential $original]} {
+    return 0
+  }
+  set outputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend outputs [sta_pin "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  set launched_hold 1e9
+  foreach output $outputs {
+    set launched_hold [expr {min($launched_hold, [worst_hold_through $output])}]
+  }
+  set best $original
+  set best_hold [worst_hold_to $pin]
+  foreach tag {R L SL} {
+    set master [flavour_master $original $tag]
+    if {$tag eq [flavour $original] || $master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    set hold [worst_hold_to $pin]
+    set setup [worst_setup_through $pin]
+    set launched 1e9
+    foreach output $outputs {
+      set setup [expr {min($setup, [worst_setup_through $output])}]
+      set launched [expr {min($launched, [worst_hold_through $output])}]
+    }
+    # the paths that the register launches keep their hold slack too
+    if {$hold > $best_hold && $setup >= $setup_guard && $launched >= min($launched_hold, $::hold_target) && [llength [slew_violators]] <= [llength $slew_left]} {
+      set best [$master getName]
+      set best_hold $hold
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  return [expr {$best ne $original}]
+}
+
+set hold_target 3.0
+set setup_guard 5.0
+set hold_swaps  0
+foreach pass {1 2 3 4 5 6} {
+  set ends {}
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
+                        -endpoint_path_count 1 -slack_max $hold_target] {
+      dict set ends [get_full_name [get_property $path_end endpoint]] $path_end
+    }
+  }
+  if {[dict size $ends] == 0} {
+    break
+  }
+  # The candidates are read before any swap, which makes the paths stale.
+  set candidates {}
+  foreach path_end [dict values $ends] {
+    set names {}
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] eq "output" && [string first / $name] >= 0} {
+        lappend names $name
+      }
+    }
+    lappend candidates [get_full_name [get_property $path_end endpoint]] $names
+  }
+  set swapped 0
+  foreach {end names} $candidates {
+    set done 0
+    foreach name $names {
+      set pin [sta_pin $name]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master_name [[$inst getMaster] getName]
+      set next [dict get {SL L L R R {} {} {}} [flavour $master_name]]
+      if {$next eq "" || [sequential $master_name]} {
+        continue
+      }
+      $inst swapMaster [flavour_master $master_name $next]
+      if {[worst_setup_through $pin] < $setup_guard || [llength [slew_violators]] > [llength $slew_left]} {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        continue
+      }
+      incr swapped
+      set done 1
+      break
+    }
+    # With no cell on the path left to slow, the capturing register itself
+    # takes the flavour with the best hold slack at its pin, if setup keeps
+    # the guard at that pin and on its output.
+    if {!$done && [string first / $end] >= 0 && [capture_flavour [sta_pin $end]]} {
+      incr swapped
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "Hold: flavour swaps $hold_swaps"
+
+stage_report 5_3_eco_choice
+
+# Only a change of flavour is kept: another drive strength has other pins.
 set swaps  {}
 set others 0
 foreach inst [$block getInsts] {
@@ -49,10 +264,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regsub {_ASAP7_75t_(SL|L|R)$} $before {}] ne [regsub {_ASAP7_75t_(SL|L|R)$} $after {}]} {
+    puts "ECO change left out: $name $before -> $after"
     incr others
     continue
   }
-  lappend swaps "$name $after"
+  lappend swaps [list $name $after]
 }
 set handle [open $report_dir/5_3_eco_swaps.txt w]
 puts $handle [join $swaps "\n"]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
 load_built_stage $flow_out/4_2_shift.odb {ss ff}
 
@@ -98,6 +99,19 @@ route_changes
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 route_changes
+
+# repair_design then still left that BUFx2 (SLVT, 10 loads over 90 um) at
+# 323 ps on three of its load pins, with the driver pin itself under the
+# limit (run 8). Each driver of a pin over the limit less 10 % goes one drive
+# strength up; a flop, or a cell at its strongest, gets a buffer beside it
+# for its loads more than 10 um away (mend_slew).
+set_max_transition 288 [current_design]
+global_route -start_incremental
+mend_slew
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set_max_transition 320 [current_design]
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
