@@ -1,11 +1,12 @@
-#################################
-Rerouted ECO on run 6: the causes
-#################################
+#####################################################
+Runs 9 to 11: the post-route ECO on run 6's database
+#####################################################
 
 A post-route ECO that resizes, buffers and reroutes only the changed nets was
-tried on a copy of run 6's routed database (``5_2_route.odb``), at 4 threads.
-The flow's ECO stage still applies threshold swaps only, because no attempt
-below ended with a clean routed database.
+tried on a copy of run 6's routed database (``5_2_route.odb``), at 4 threads
+(runs 9 and 10). No attempt ended with a clean routed database, and the last
+one showed that the detailed router routes every net again, so the flow's ECO
+stage changes threshold flavours only (run 11, section 4).
 
 1. Causes of the three failures of run 6
 ========================================
@@ -65,10 +66,68 @@ original route), which was stopped. Clearing the guides of unchanged nets
 instead left 51,547 nets without wire, which the stage's own open-net check
 caught. No routed figure exists for the ECO.
 
-3. Next
-=======
+3. The rerouted ECO in sessions of their own
+===========================================
 
-Route the DRT-1231 retry in a fresh session from a written database, keep
-extraction after ``write_db`` and never ahead of a detailed route in the same
-session, and give the hold mend step a mode that keeps the parasitics read
-from the extraction.
+The next try (run 10) gave each step a session of its own on the same copy of
+run 6: extraction of the routed database, repair on its SPEF (as in section
+2, 157 cells and 335 nets changed, the changed nets' wires destroyed and
+routed globally again, written as a database), and a detailed route of that
+database in a fresh session, which was to retry DRT-1231 pins after routing
+their nets globally again. The database held 51,545 nets with their wires and
+335 without. The router read every net's guides and routed them all again:
+
+::
+
+   [INFO DRT-0078]   Complete 4791 pins.
+   [INFO DRT-0157] Number of guides:     493764
+   [INFO DRT-0184] Done with 222890 vertical wires in 7 frboxes and 174002 horizontal wires in 4 frboxes.
+       Completing 10% with 35609 violations.
+
+Pin access was limited to the changed cells' patterns, but track assignment
+and the first pass took up every net, as the first route of run 6 did (34,919
+violations at the end of its first pass). The try was stopped there. A sized
+or buffered ECO therefore costs a whole detailed route (two hours at 8
+threads), in the same session or in a new one: the options that
+``help detailed_route`` lists in this OpenROAD include none that keeps the
+wires of unchanged nets. The stage therefore does not resize or rebuffer.
+
+4. The ECO by threshold flavours
+================================
+
+The three ASAP7 flavours of a cell share one layout, so a change of flavour
+keeps every wire. The ECO stage (``flow/scripts/eco.tcl``) chooses on the
+extraction of the routed database and applies the swaps to it in a plain
+session (``eco_apply.tcl``):
+
+- setup: ``repair_timing -sequence vt_swap``; the few changes of drive
+  strength that it still makes are taken back at once, so that the estimate
+  equals what is applied;
+- slew: the driver of each pin over the limit goes to the next faster
+  flavour;
+- hold: on each path with less than 3 ps, the cell nearest the endpoint goes
+  to the next slower flavour, one a pass, if every path through it keeps 5 ps
+  of setup at SS and no new pin goes over the slew limit; where no cell on
+  the path can be slowed, the capturing register takes the flavour with the
+  best hold at its pin, if setup and the hold of the paths it launches keep
+  their margins.
+
+On the same copy of run 6 (run 11, 4 threads), the choice read, on the
+flow's own extraction:
+
+===================  =============  ===============
+Figure               Before (ps)    After 88 swaps
+===================  =============  ===============
+Setup at SS              -48.8           -11.5
+Hold at SS                -1.5            +6.3
+Hold at FF                -3.4            +2.0
+===================  =============  ===============
+
+Setup reached +0.3 ps while three HB4 delay cells on setup paths were
+resized to BUFx4; that change was taken back, which leaves -11.5 ps. The
+slew pin of run 6 (a chain's last flop driving the scan output buffer 100 um
+away) stayed over the limit with the flop at SLVT, since only a buffer mends
+it. From run 13 on, global route upsizes the drivers of pins over 288 ps:
+on run 8's global route this took the BUFx2 of net ``_32903_`` to BUFx3
+and left no pin over the limit, with setup and hold as before (+3.9 ps,
++2.6 ps SS, 0.0 ps FF; a trial at 4 threads).

@@ -7,19 +7,22 @@ at the slow corner (SS, 0.63 V, 100 C) with the specification's uncertainty
 and 5% OCV. Before the clock tree the clocks are ideal, and synthesis figures
 have no wires, so they only rank the RTL's paths.
 
-===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
-Run  Stage reached           WNS (ps)    TNS (ps)   Hold (ps)  Global-route overflow   DRC       Cells  Area (um2)    Record
-===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
-1    synthesis, depth 16         -181.0    -3900.6      -12.4  not run                 not run   36891   8158         `01_first_synthesis.rst`
-2    synthesis, depth 24          +20.7        0.0      -12.4  not run                 not run   40698   8771         `01_first_synthesis.rst`
-3    placement                    +24.3        0.0       +0.0  0 (probe)               not run   44230  10075         `02_first_placement.rst`
-4    bench, mutants          n/a         n/a        n/a        n/a                     n/a       n/a    n/a           `03_mutants.rst`
-5    clock tree                    -0.8       -1.7       -9.8  not finished            not run   n/a    n/a           `04_first_clock_tree.rst`
-6    sign-off, fixed outline       -11.3      -16.3      -53.6  0                       0         49549  10690         `05_first_full_run.rst`
+===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+Run  Stage reached            WNS (ps)    TNS (ps)   Hold (ps)  Global-route overflow   DRC       Cells  Area (um2)    Record
+===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+1    synthesis, depth 16          -181.0    -3900.6      -12.4  not run                 not run   36891          8158  `01_first_synthesis.rst`
+2    synthesis, depth 24           +20.7        0.0      -12.4  not run                 not run   40698          8771  `01_first_synthesis.rst`
+3    placement                     +24.3        0.0       +0.0  0 (probe)               not run   44230         10075  `02_first_placement.rst`
+4    bench, mutants           n/a         n/a        n/a        n/a                     n/a       n/a    n/a           `03_mutants.rst`
+5    clock tree                     -0.8       -1.7       -9.8  not finished            not run   n/a    n/a           `04_first_clock_tree.rst`
+6    sign-off, fixed outline       -11.3      -16.3      -53.6  0                       0         49549         10690  `05_first_full_run.rst`
 7    global route                   -4.9       -6.8       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
 8    global route                   +3.9        0.0       +0.0  0                       not run   n/a    n/a           `06_closure_groute.rst`
-9    rerouted ECO on run 6     n/a        n/a        n/a        n/a                     DRT-1231  n/a    n/a           `07_eco_reroute.rst`
-===  ======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
+9    rerouted ECO on run 6    n/a         n/a        n/a        n/a                     DRT-1231  n/a    n/a           `07_eco_reroute.rst`
+10   ECO reroute, sessions    n/a         n/a        n/a        n/a                     stopped   n/a    n/a           `07_eco_reroute.rst`
+11   flavour ECO on run 6          -11.5      -16.7       +2.0  n/a                     n/a       n/a    n/a           `07_eco_reroute.rst`
+12   droute of run 8          n/a         n/a        n/a        0                       killed    n/a    n/a           `08_release.rst`
+===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
 included. Area is the cell and macro area. Hold is the worst of SS and FF,
