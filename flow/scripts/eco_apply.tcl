@@ -49,9 +49,9 @@ puts "ECO threshold swaps applied $applied"
 
 # The detailed router can end with a few M3 spacing markers between a signal
 # wire and the M3 pad of a via stack that joins an M5 strap to an M2 rail
-# (run 13: three, each against VSS). Each rail meets about 19 straps, so
-# such a stack is removed (its V2 to V4 vias and its M3 pad); the rail and
-# the strap stay fed through the other crossings.
+# (run 13: three, each against VSS). Each of those rails crosses 23 VSS
+# straps on M5, so such a stack is removed (its V2 to V4 vias and its M3
+# pad); the rail and the strap stay fed through the other crossings.
 proc marker_boxes {file} {
   set boxes {}
   if {![file exists $file]} {

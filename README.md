@@ -9,50 +9,60 @@ on data, 14 two-port register-file macros, and an APB3 register block on its
 own clock. It is implemented flat on the ASAP7 PDK reduced to seven metal
 layers (M1 to M7) at 1.1 GHz.
 
-![Routed ring stop of run 6: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
+![Routed ring stop of run 13: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Runs are recorded in `runs/runs.rst`. The
-design is **not signed off**: the whole sign-off run of run 6 ends in
-SIGNOFF OPEN, with 24 checks passed and four open, each listed in
-`signoff/pending`.
+result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 13
+is the release run (`runs/08_release.rst`), built by `make signoff` from a
+clean checkout into an empty build folder, from commit `a4e7969` to the
+detailed route and from commit `67b0c67` from the ECO on. Release 1.0 is
+tagged `v1.0`.
+
+The design is **not signed off**. Sign-off of run 13 ends in
+**SIGNOFF OPEN**: 29 checks pass and `slack` is open, on shift-mode hold at
+twelve scan input paths, listed in `signoff/pending`. Every functional
+timing check passes at every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | bench `test=workload` |
-| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | bench `test=workload` |
-| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | **-11.3 ps** func, 2 endpoints (sign-off, extracted) | run 6 |
-| Hold at SS, TT and FF | slack >= 0 | **-0.8, -0.02 and -3.0 ps** func; **-53.6 ps** shift at SS | run 6 |
-| Ring ports inside the stop | 320 ps (562 ps port delays) | in the setup figure above | run 6 |
-| Clock | port registers near the mean arrival | skew 40.9 ps, port registers 18.2 ps from the mean (sign-off clocks passes) | run 6 |
-| Size | about 47,000 cells | 40,626 synthesized, 49,549 placed with taps, tree and repair | run 6 |
-| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.6% of the 197.64 x 97.74 um core | run 6 |
-| SLVT share | at most 28% of cells | 1.78% of the final cells (own script) | run 6 |
-| Routing and GDS layers | M1 to M7 only | 0 router violations; no shape on V7 or above (own layer check) | run 6 |
-| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.9 mW, M7 feed points | run 6 |
-| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 6 |
-| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist | run 6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; gatesim, slack, electrical and sdc open | run 6 |
-| Gate-level bench | every run passes on both netlists | 12 of 12 runs from every start on the synthesized and the final netlist (`signoff run --only gatesim,bench`) | run 6 netlists, commit of this row |
+| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | run 13, bench `test=workload` |
+| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | run 13, bench `test=workload` |
+| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +3.5 ps func; shift +222.6 ps (sign-off, extracted) | run 13 |
+| Hold at SS, TT and FF | slack >= 0 | func +5.1, +6.6 and +2.2 ps; **shift -39.3, -28.9 and -22.5 ps** on 12 scan input paths (open) | run 13 |
+| Ring ports inside the stop | 320 ps (562 ps port delays) | in the func setup figure above | run 13 |
+| Clock | port registers near the mean arrival | skew 37.3 ps, port skew 19.4 ps (sign-off `clocks` passes) | run 13 |
+| Size | about 47,000 cells | 40,626 synthesized, 49,479 placed with taps, tree and repair | run 13 |
+| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.2% of the 197.64 x 97.74 um core | run 13 |
+| SLVT share | at most 28% of cells | SLVT_FIGURE of the final cells (own script) | run 13 |
+| Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 13 |
+| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.7 mW, M7 feed points | run 13 |
+| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 13 |
+| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist in 945 cycles | run 13 |
+| Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 13 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed; slack open (shift hold) | run 13 |
 
 ## Status
 
-The RTL is frozen and the outline fixed (run 6). The flow runs from the
-RTL to a seven-layer GDS, and `make signoff` runs the whole sign-off in both
-modes, builds the hand-off views (`make handoff`) and runs the project's own
-checks. Runs 7 and 8 (`runs/06_closure_groute.rst`) carry the fixes for the misses
-of run 6 to global route: wire capacitance fitted to the seven-layer
-extraction, hold delay kept off the ring input port nets, hold repair of the
-scan inputs with the shift constraints, and the tile ports' budget on the scan
-outputs in func mode. Run 8 adds delay cells moved onto their load, and
-reached +3.9 ps of setup at SS with hold met and no overflow at global route.
-Neither detailed route has run, so the routed figures in the table are still
-those of run 6. The gate-level bench miss of run 6 was a drive race in
-the testbench, fixed there. Open items, each in `signoff/pending`: setup and
-hold in both modes until a routed run shows the fixes, and slew on one net.
-`runs/signoff.csv` holds the figures of run 6, written by `signoff run --record`.
+The RTL is frozen and the outline fixed. The flow runs from the RTL to a
+seven-layer GDS, and `make signoff` runs the whole sign-off in both modes,
+builds the hand-off views (`make handoff`) and runs the project's own checks.
+Run 13 closed the functional timing and the slew limit that run 6 missed:
+wire capacitance fitted to the seven-layer extraction (setup moved by -8.5 ps
+from global route to extraction, against -55.8 ps before), hold delay kept off
+the ring input port nets and moved onto its load, the tile ports' budget on the
+scan outputs, an upsized driver where a load pin was over the slew limit, an
+ECO that changes threshold flavours only (a sized ECO needs a whole new
+detailed route, `runs/07_eco_reroute.rst`), and the removal of the three
+supply via stacks that the router left too close to scan-enable wires.
+
+Open: shift-mode hold from `scan_in[k]` to the first flop of twelve chains
+(-39.3 ps at SS). The flow's shift stage times these paths as met and puts no
+delay cell on them; its reference for the scan inputs' delay differs from
+sign-off's by about 60 ps, for a reason not yet found (`runs/08_release.rst`,
+section 5). `runs/signoff.csv` holds the figures of run 13, written by
+`signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
 the layer check of the GDS, the scan shift simulation, the SLVT share,
@@ -72,7 +82,7 @@ reset check. Each has a negative case that must fail.
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report, abutment) |
-| `handoff/` | abstract LEF and Liberty models of run 6, rebuilt by `make handoff` |
+| `handoff/` | abstract LEF and Liberty models of run 13, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
 
