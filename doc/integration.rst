@@ -12,10 +12,10 @@ to its east edge and back, and connects to its tile, an APB master, the
 clocks, the resets and the scan chains on its south edge. Neighbouring stops
 abut west edge to east edge, so their ring ports meet without wiring.
 
-Every figure in this document comes from run 6, the first full run to GDS,
-and will be replaced by the figures of a later run. The block is not signed
-off. Sign-off of run 6 ends in SIGNOFF OPEN, with 24 checks passed and four
-open (section 10).
+Every figure in this document comes from run 13, the release build. The
+block is not signed off. Sign-off of run 13 ends in SIGNOFF OPEN, with 29
+checks passed and one open, the shift-mode hold at the scan inputs
+(section 10).
 
 The function, registers and port behaviour are given in Ring Stop
 Interface, and the sizes, budgets and resets in Ring Stop Specification.
@@ -63,7 +63,7 @@ abutment only.
 ------------------------
 
 Every pin is a rectangle 0.2 um deep from the die edge, as wide as its
-layer's minimum width. The pins of run 6 are listed below.
+layer's minimum width. The pins of run 13 are listed below.
 
 ==========  =====  ==========  ===========  ==========================
 Edge        Layer  Width (nm)  Pitch (nm)   Range (um)
@@ -75,7 +75,7 @@ south       M5             24  144 or more  3.564 to 196.620 from west
 
 The ring pins use every other M4 track and every other M6 track, taken
 together in order of height, so neighbouring pins alternate between the layers
-without a fixed pattern and the strip holds 18.2 pins per um. In run 6, 590 of
+without a fixed pattern and the strip holds 18.2 pins per um. In run 13, 590 of
 the 1,032 pins on each ring edge are on M4 and 442 on M6, at the same heights
 on the west and east edges. The south pins are spread evenly over the M5
 tracks that clear the supply straps, at least two tracks apart, from the
@@ -91,7 +91,7 @@ centre out to 3 um from each corner.
 The ring pins are ordered from the top of the strip down by class, and in
 each class from bit 0. The two directions alternate bit by bit, with the
 clockwise pin of each bit above the counterclockwise one. The classes take
-the heights listed below in run 6, which are the same on both edges.
+the heights listed below in run 13, which are the same on both edges.
 
 =====  ====  ==========================  ==========================  ====================  ====  ====
 Class  Pins  First (west, east)          Last (west, east)           Height (um)           M4    M6
@@ -115,9 +115,9 @@ every pin are in the abstract.
 3.2 South edge
 --------------
 
-``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 6. The
+``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 13. The
 other south pins are placed from the centre outwards in the order listed
-below with their places in run 6,
+below with their places in run 13,
 the eject ports under the receive macros to the west and the inject ports
 under the inject macros to the east. Within a group the bits of each bus run
 from bit 0 outwards, and the buses follow the order of their names (flit,
@@ -153,20 +153,20 @@ and ``apb_pwrite``.
 ---------------
 
 The block has two clock ports, asynchronous to each other in the functional
-mode. Their insertion delays in run 6 are listed below, as the mean arrival at
+mode. Their insertion delays in run 13 are listed below, as the mean arrival at
 the registers from the clock pin.
 
 =====  ======  ==============  ========  ========  ========  ======================
 Clock  Pin     Period          SS (ps)   TT (ps)   FF (ps)   Port registers, SS
 =====  ======  ==============  ========  ========  ========  ======================
-clk    south   909 ps, func       334.7     244.1     193.6  within 18.2 ps of mean
-pclk   south   10 ns              141.5     100.9      78.5  within 1.0 ps of mean
+clk    south   909 ps, func       318.5     232.0     183.8  within 16.1 ps of mean
+pclk   south   10 ns              143.2     101.9      79.2  within 1.9 ps of mean
 =====  ======  ==============  ========  ========  ========  ======================
 
-The skew of ``clk`` over all its registers is 40.9 ps in run 6. Both clocks
+The skew of ``clk`` over all its registers is 37.3 ps in run 13. Both clocks
 run at 10 ns in the shift mode. The macros' clock pins are placed on the
-register tree and arrive 58.5 ps ahead of the mean register arrival at SS in
-run 6.
+register tree and arrive 55.9 ps ahead of the mean register arrival at SS in
+run 13.
 
 4.2 Port timing
 ---------------
@@ -185,7 +185,7 @@ every port, shift mode            both            5,973                4,000
 ================================  ======  =============  ===================
 
 A neighbour therefore sees the ring outputs launched at the stop's mean
-register arrival, 334.7 ps after the ``clk`` pin at SS in run 6, and captures
+register arrival, 318.5 ps after the ``clk`` pin at SS in run 13, and captures
 them at its own mean arrival. Both stops are the same block, and with the same
 edge at both ``clk`` pins the insertion delay cancels. Only the difference
 between the two pins counts against the abutment.
@@ -194,28 +194,30 @@ between the two pins counts against the abutment.
 -------------------
 
 The margin across an abutment follows from the worst ring figures of each
-stop's own sign-off. They are listed below for run 6.
+stop's own sign-off. They are listed below for run 13.
 
 =====================================  ============  ==========
-Figure (run 6)                         Corner        Slack (ps)
+Figure (run 13)                        Corner        Slack (ps)
 =====================================  ============  ==========
-worst output, setup (ring output)      SS                  +0.5
-worst ring input, setup                SS                 -11.3
-worst output of all, hold              FF                 +36.9
-worst ring input, hold                 FF                  -3.0
+worst output, setup (ring output)      SS                  +3.8
+worst ring input, setup                SS                  +3.5
+worst output of all, hold              FF                 +41.6
+worst ring input, hold                 FF                  +3.4
 =====================================  ============  ==========
 
-For setup, the sending stop spends at most 319.5 ps from its exit register to
-the pin and the receiving stop at most 331.3 ps from the pin to its entry
-register, 650.8 ps of the 882 ps left after the setup uncertainty. That leaves
-231.2 ps at SS in run 6 for a receiving ``clk`` pin that is earlier than the
-sending one. For hold, the outputs change at least 36.9 ps later than the hold
-check requires and the ring inputs need 3.0 ps more than it allows, which
-leaves 33.9 ps at FF in run 6 for a receiving ``clk`` pin that is later than
-the sending one. Every abutment carries both directions, so the ``clk`` pins
-of neighbouring stops must arrive within 33.9 ps of each other at FF, and hold
+For setup, the sending stop spends at most 316.2 ps from its exit register to
+the pin and the receiving stop at most 316.5 ps from the pin to its entry
+register, 632.7 ps of the 882 ps left after the setup uncertainty. That leaves
+249.3 ps at SS in run 13 for a receiving ``clk`` pin that is earlier than the
+sending one. For hold, the outputs change at least 41.6 ps later than the hold
+check requires and the ring inputs have 3.4 ps to spare, which leaves 45.0 ps
+at FF in run 13 for a receiving ``clk`` pin that is later than the sending
+one. Every abutment carries both directions, so the ``clk`` pins of
+neighbouring stops must arrive within 45.0 ps of each other at FF, and hold
 at FF sets the bound. These bounds combine worst figures of different paths,
-so they are conservative. Run 6 timed no pair of stops together.
+so they are conservative. Run 13 also timed two abutted stops from their
+Liberty models with one clock at both ``clk`` pins, and the worst ring path
+there has 314.8 ps of setup slack at SS and 102.5 ps of hold slack at FF.
 
 =========
 5. Resets
@@ -267,10 +269,10 @@ mean ``pclk`` arrival.
 ==============
 
 The flow inserts full scan in 16 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. In run 6 the chains hold 688 or 689 flops each, 11,014 in
+``scan_out[k]``. In run 13 the chains hold 688 or 689 flops each, 11,014 in
 all, and one lockup latch (``DLLx1_ASAP7_75t_R``) where the chain that holds
 the APB flops passes from ``pclk`` flops to ``clk`` flops. The macros are not
-in the chains. Run 6 shifted through every chain of the final netlist in 945
+in the chains. Run 13 shifted through every chain of the final netlist in 945
 cycles.
 
 The mode pins are set as listed below.
@@ -286,13 +288,19 @@ scan_out    unused    data      chain outputs
 ==========  ========  ========  ===============================================
 
 In the shift mode both clocks come from the tester at 100 MHz and in phase,
-and every port has 4 ns of input and output delay. In run 6 the first flop of
-every chain misses hold in the shift mode by up to 53.6 ps at SS, because
-hold repair runs in the func mode only. Until that is repaired, the tester
-must hold ``scan_in`` for at least 54 ps after the mean arrival of the chain's
-clock (about 390 ps after the ``clk`` pin at SS). The ``scan_out`` ports have
-no budget in the func mode yet (section 10). All scan pins are on the south
-edge (section 3.2).
+and every port has between 0 and 4 ns of input and output delay. In run 13
+the first flop of 12 of the 16 chains (those of ``scan_in[1]`` to ``scan_in[7]`` and
+``scan_in[10]`` to ``scan_in[14]``) misses hold in the shift mode, by up to
+39.3 ps at SS. The flow's shift stage repairs hold on the shift constraints
+but never timed these paths: its shift constraints hold ``scan_en``, and with
+it the clock gates' SE pins, at 1, and OpenSTA passes no clock edge through a
+gate held so, so the flops behind the gates had no clock in the flow. Until
+that is repaired, the tester must hold ``scan_in`` for at least 40 ps after
+the clock arrival that its input delay refers to. On the worst path of run 13 that is
+about 332 ps after the ``clk`` pin at SS (a reference arrival of 292.3 ps in
+the hold analysis, plus 39.3 ps). In the func mode the ``scan_out`` ports
+take the tile ports' budget. All scan pins are on the south edge
+(section 3.2).
 
 ========
 8. Power
@@ -303,7 +311,7 @@ edge (section 3.2).
 
 The supply enters on M7 straps, which are the VDD and VSS pins of the
 abstract. Below them the grid has M5 straps in pairs at the same pitch, M6
-straps, and M1 and M2 rails. The M7 straps of run 6 are listed below.
+straps, and M1 and M2 rails. The M7 straps of run 13 are listed below.
 
 ==============================  ==========================================
 Item                            Value
@@ -319,7 +327,7 @@ length                          1.071 to 98.829 um
 The chip supplies each strap at fixed feed points, placed by the feed-point
 script where an M6 strap of the same net crosses the M7 strap. Their
 coordinates are in ``signoff/ring_stop.power.toml``, which the script
-generates, and are summarized below for run 6.
+generates, and are summarized below for run 13.
 
 ====  ======  ==========  ===============================================
 Net   Points  Per strap   Spacing along the strap
@@ -328,18 +336,18 @@ VDD     304          16   12.6 um below 62 um, 3.15 um over the macro band
 VSS     285          15   12.6 um below 62 um, 3.15 um over the macro band
 ====  ======  ==========  ===============================================
 
-The widest gap between feed points on one strap is 12.6 um in run 6, against
+The widest gap between feed points on one strap is 12.6 um in run 13, against
 the specification's limit of 20 um, and each strap end lies at most 10 um
 from its nearest point.
 
 8.2 Current and IR drop
 -----------------------
 
-Sign-off of run 6 gives 144.9 mW from the activity of the testbench's
+Sign-off of run 13 gives 144.7 mW from the activity of the testbench's
 workload run. Power and IR drop are analysed at TT, whose supply in the kit is
-0.7 V, so each rail carries about 207 mA (144.9 mW / 0.7 V).
+0.7 V, so each rail carries about 207 mA (144.7 mW / 0.7 V).
 The current per feed point is derived below from that figure, with the
-largest current in one grid segment from the IR analysis of run 6.
+largest current in one grid segment from the IR analysis of run 13.
 
 ====  ===========  ===============  ===============  =====================
 Net   Current      Mean per point   Mean per strap   Largest in one segment
@@ -348,7 +356,7 @@ VDD   207 mA       0.68 mA          10.9 mA          4.40 mA
 VSS   207 mA       0.73 mA          10.9 mA          4.35 mA
 ====  ===========  ===============  ===============  =====================
 
-The static IR drop of run 6, with ideal supplies at the feed points, is
+The static IR drop of run 13, with ideal supplies at the feed points, is
 listed below. Both worst points lie at a request receive macro.
 
 ====  ========  =========  =========  ==========
@@ -360,7 +368,7 @@ VSS       2.08       14.5          3          21
 
 The specification gives the whole 3% of each rail to the block. The drops of
 the chip grid and the block add, so a chip that holds their sum to 3% has,
-with the drops of run 6, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
+with the drops of run 13, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
 down to the feed points. The macro models carry no power, so each macro is
 taken at 1.5 mW and whatever its Liberty states, and the power, current and IR
 figures are estimates.
@@ -395,7 +403,7 @@ Each view is made as follows.
   final DEF with the kit's cell layouts, on the technology cut to M1 to M7.
   The kit ships no layout for the register files, so they are empty cells of
   their own names. A project check finds no shape on V7 or above in the GDS
-  of run 6.
+  of run 13.
 * The abstract is written from the final database and checked to have one
   pin for every port, pins on M1 to M7 only, and VDD and VSS on M7. The
   obstruction covers the whole outline on every metal.
@@ -419,18 +427,15 @@ Each view is made as follows.
 10. Not checked
 ================
 
-The checks below were not made on run 6, or were made only in part.
+The checks below were not made on run 13, or were made only in part.
 
-* Four sign-off checks are open. The testbench run ``test=reset_core``
-  fails on the synthesized netlist, while the final netlist passes every run
-  (gatesim). Setup misses by 11.3 ps at SS and hold by 0.8 and 3.0 ps at SS
-  and FF on ring inputs, and hold in the shift mode misses by 53.6 ps on the
-  first flops of the chains (slack). Four pins exceed the 320 ps slew limit
-  at SS, the worst at 337 ps (electrical). The ``scan_out`` ports have no port
-  budget in the func mode (sdc).
+* One sign-off check is open (slack). Hold in the shift mode misses on the
+  paths from 12 scan inputs to the first flops of their chains, by up to
+  39.3 ps at SS, 28.9 ps at TT and 22.5 ps at FF (section 7). Setup and hold
+  in the func mode and setup in the shift mode pass at every corner.
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
 * DRC ran on 40 of the die's 200 windows, as the sign-off command chooses.
-  Its 65,525 markers in 16 rules that stock blocks break too are not judged.
+  Its 66,310 markers in 17 rules that stock blocks break too are not judged.
 * The macros are black boxes. The GDS holds no layout for them, DRC and LVS
   see only their LEF pins, and the kit has no LVS deck, so LVS traced the
   metal to the cells' pins.
@@ -441,13 +446,15 @@ The checks below were not made on run 6, or were made only in part.
 * Current density in the grid is not judged, by sign-off or by a project
   check.
 * SS, TT and FF share one extraction, because the kit has one set of RC
-  rules (111 pF of wire capacitance at every corner).
+  rules (112 pF of wire capacitance at every corner).
 * The GDS has no metal fill, only filler cells.
-* Run 6 timed and checked no pair of stops together. The abutment margin of
-  section 4.3 is derived from the figures of one stop.
+* Two abutted stops were timed together only from their Liberty models and
+  with the same clock edge at both ``clk`` pins. The abutment margin of
+  section 4.3, which bounds the difference between the two pins, is derived
+  from the figures of one stop.
 * No capture mode is timed and no test patterns are generated. Only the
   shift mode is constrained for test.
-* ``make signoff`` has not been run into an empty build folder. Run 6 was
-  built stage by stage, and each stage's content stamp matches the committed
-  files.
+* The figures of run 13 come from its second ``make signoff``, which reran
+  the ECO stage and every stage after it in the build folder of the first.
+  The stages before the ECO were not rerun.
 * The hand-off views are not compared with the sign-off figures.

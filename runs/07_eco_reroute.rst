@@ -67,7 +67,7 @@ instead left 51,547 nets without wire, which the stage's own open-net check
 caught. No routed figure exists for the ECO.
 
 3. The rerouted ECO in sessions of their own
-===========================================
+============================================
 
 The next try (run 10) gave each step a session of its own on the same copy of
 run 6: extraction of the routed database, repair on its SPEF (as in section

@@ -95,13 +95,25 @@ passes, 49,479 placed cells, 55.2 % utilization.
 ================================
 
 Twelve paths from ``scan_in[k]`` through its port buffer to the first flop of
-a chain miss hold in shift mode. The flow's shift stage repairs hold on the
-shift constraints, yet reports these paths as met (its worst shift hold is
-+39.1 ps at SS, on a flop-to-flop SI path) and puts no delay cell on them:
-after the stage, only the port buffer lies between ``scan_in[7]`` and the
-flop. In the flow's session the scan inputs' delay
-refers to a register arrival of 353.1 ps, where sign-off's hold path launches
-at 292.3 ps; the capturing flops sit behind a clock gate, at 337.9 ps. Why
-the two sessions resolve the reference to different arrivals was not found
-in this session. The fix belongs in the shift stage, and needs a new detailed
-route (2.5 hours), so release 1.0 carries the miss in ``signoff/pending``.
+a chain miss hold in shift mode (sign-off: -39.3 ps at SS, -28.9 ps at TT,
+-22.5 ps at FF). The flow's shift stage repairs hold on the shift constraints
+and reported +39.1 ps at SS, on a flop-to-flop SI path; after it, only the
+port buffer lies between ``scan_in[7]`` and its flop. A session on run 13's
+final database with the shift constraints, as the stage reads them, finds no
+path at all:
+
+::
+
+   report_checks -to u_dat_tx.u_inject.spare_data_q[0]$_DFF_P_/SI -path_delay min
+   No paths found.
+
+The capturing flops are clocked through clock gates (``u_spare_gate`` here),
+and the shift constraints hold ``scan_en``, which drives the gates' SE pins,
+at 1. OpenSTA passes no rising edge through an ICG whose SE is held at 1 (the
+sign-off command's notes on closing say so for ASAP7), so
+in the flow these registers have no clock, and their SI pins are among the
+10,366 unconstrained endpoints that the hand-off SDC session's
+``check_setup`` lists; sign-off times them. The fix is for the shift stage to
+hold ``scan_en`` at 1 on the flops' SE pins and leave the gates' SE pins
+free, so that their clocks pass; it needs a new detailed route (2.5 hours),
+so release 1.0 carries the miss in ``signoff/pending``.

@@ -35,7 +35,7 @@ timing check passes at every corner.
 | Clock | port registers near the mean arrival | skew 37.3 ps, port skew 19.4 ps (sign-off `clocks` passes) | run 13 |
 | Size | about 47,000 cells | 40,626 synthesized, 49,479 placed with taps, tree and repair | run 13 |
 | Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.2% of the 197.64 x 97.74 um core | run 13 |
-| SLVT share | at most 28% of cells | SLVT_FIGURE of the final cells (own script) | run 13 |
+| SLVT share | at most 28% of cells | 1.76% of the final cells, 871 of 49,479 (own script) | run 13 |
 | Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 13 |
 | Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.7 mW, M7 feed points | run 13 |
 | DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 13 |
@@ -58,10 +58,12 @@ detailed route, `runs/07_eco_reroute.rst`), and the removal of the three
 supply via stacks that the router left too close to scan-enable wires.
 
 Open: shift-mode hold from `scan_in[k]` to the first flop of twelve chains
-(-39.3 ps at SS). The flow's shift stage times these paths as met and puts no
-delay cell on them; its reference for the scan inputs' delay differs from
-sign-off's by about 60 ps, for a reason not yet found (`runs/08_release.rst`,
-section 5). `runs/signoff.csv` holds the figures of run 13, written by
+(-39.3 ps at SS). The flow's shift stage never timed these paths: the shift
+constraints hold `scan_en` at 1, which also holds the clock gates' SE pins,
+and OpenSTA then passes no clock edge through those gates, so the registers
+behind them have no clock in the flow while sign-off times them
+(`runs/08_release.rst`, section 5). The fix, for the next run, holds only the
+flops' SE pins in the shift stage. `runs/signoff.csv` holds the figures of run 13, written by
 `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
