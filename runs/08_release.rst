@@ -117,3 +117,29 @@ in the flow these registers have no clock, and their SI pins are among the
 hold ``scan_en`` at 1 on the flops' SE pins and leave the gates' SE pins
 free, so that their clocks pass; it needs a new detailed route (2.5 hours),
 so release 1.0 carries the miss in ``signoff/pending``.
+
+6. Run 14: the shift stage with the gates' clocks passing
+=========================================================
+
+The shift stage now lifts the case analysis from the ``scan_en`` port, holds
+the 11,014 scan flops' SE pins at 1 instead, and makes paths from ``scan_en``
+false for hold, so the gates' clocks pass. Run 14 ran that stage alone on run
+13's tree database (8 threads). The 12 scan input paths that sign-off found
+are now seen (``spare_data_q[0]/SI`` at -34.9 ps before repair), but 1,227
+flop-to-flop SI paths also lie under the stage's 15 ps margin, and a first
+try repaired them with 1,235 delay cells, although none of them missed hold
+at run 13's sign-off. The stage therefore repairs only paths from the scan
+inputs, as before (paths launched by registers are false for hold in this
+session):
+
+==============================  ============  ============  ================
+Shift stage, run 14             Before (ps)   After (ps)    Delay cells
+==============================  ============  ============  ================
+shift hold at SS, scan inputs       -50.1         +31.9       23 (15 ends)
+shift hold at FF, scan inputs       -31.6         +16.1
+func setup at SS                     +0.8          +0.8
+func hold at SS and FF          +1.0, +2.7    +1.0, +2.7
+==============================  ============  ============  ================
+
+The func figures after the stage equal run 13's. Global and detailed route
+of this change have not run, so no routed or sign-off figure exists for it.

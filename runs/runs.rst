@@ -23,6 +23,7 @@ Run  Stage reached            WNS (ps)    TNS (ps)   Hold (ps)  Global-route ove
 11   flavour ECO on run 6          -11.5      -16.7       +2.0  n/a                     n/a       n/a    n/a           `07_eco_reroute.rst`
 12   droute of run 8          n/a         n/a        n/a        0                       killed    n/a    n/a           `08_release.rst`
 13   release, sign-off              +3.5        0.0      -39.3  0                       0         49479         10608  `08_release.rst`
+14   shift stage alone              +0.8        0.0       +1.0  n/a                     not run   n/a    n/a           `08_release.rst`
 ===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells

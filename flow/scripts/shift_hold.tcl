@@ -13,6 +13,30 @@ estimate_parasitics -placement
 # here on their own constraints, in a session that reads no other SDC.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
+
+# The shift constraints hold scan_en at 1, which also holds the SE pin of
+# every clock gate, and OpenSTA passes no clock edge through a gate held so:
+# the registers behind the gates had no clock here (run 13: 12 scan input
+# paths missed hold at sign-off, which times them, by up to 39.3 ps). In this
+# session only the scan flops' SE pins are held; the gates' SE stays free and
+# their clocks pass.
+unset_case_analysis [get_ports scan_en]
+set scan_enables {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend scan_enables $pin
+  }
+}
+set_case_analysis 1 $scan_enables
+puts "Scan enable held at [llength $scan_enables] scan flop pins"
+# scan_en itself is steady during shift, as sign-off's case analysis has it,
+# so its paths to the gates get no hold repair. Paths between scan flops are
+# left as before: with the gates' clocks passing, 1,227 of them lie under the
+# 15 ps margin at this stage, but none missed hold at run 13's sign-off, and
+# repairing them took 1,235 delay cells in a trial. Only the paths from the
+# scan inputs are repaired here, as in the runs before.
+set_false_path -hold -from [get_ports scan_en]
+set_false_path -hold -from [all_registers -clock_pins]
 stage_report 4_2_shift_pre_repair
 
 # -----------------------------------------------------------------------------

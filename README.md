@@ -62,8 +62,10 @@ Open: shift-mode hold from `scan_in[k]` to the first flop of twelve chains
 constraints hold `scan_en` at 1, which also holds the clock gates' SE pins,
 and OpenSTA then passes no clock edge through those gates, so the registers
 behind them have no clock in the flow while sign-off times them
-(`runs/08_release.rst`, section 5). The fix, for the next run, holds only the
-flops' SE pins in the shift stage. `runs/signoff.csv` holds the figures of run 13, written by
+(`runs/08_release.rst`, section 5). The shift stage now holds only the scan
+flops' SE pins; run 14 ran that stage alone and repaired the twelve paths
+with 23 delay cells, func figures unchanged, but no routed run carries it
+yet, so the release keeps the miss. `runs/signoff.csv` holds the figures of run 13, written by
 `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
