@@ -18,7 +18,8 @@ result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 13
 is the release run (`runs/08_release.rst`), built by `make signoff` from a
 clean checkout into an empty build folder, from commit `a4e7969` to the
 detailed route and from commit `67b0c67` from the ECO on. Release 1.0 is
-tagged `v1.0`.
+tagged `v1.0` (commit `1dc667f`, records and views of run 13); later commits
+change the shift stage for the next run and have not been routed.
 
 The design is **not signed off**. Sign-off of run 13 ends in
 **SIGNOFF OPEN**: 29 checks pass and `slack` is open, on shift-mode hold at
@@ -63,8 +64,8 @@ constraints hold `scan_en` at 1, which also holds the clock gates' SE pins,
 and OpenSTA then passes no clock edge through those gates, so the registers
 behind them have no clock in the flow while sign-off times them
 (`runs/08_release.rst`, section 5). The shift stage now holds only the scan
-flops' SE pins; run 14 ran that stage alone and repaired the twelve paths
-with 23 delay cells, func figures unchanged, but no routed run carries it
+flops' SE pins; run 14 ran that stage alone and repaired the scan input
+paths with 23 delay cells, func figures unchanged, but no routed run carries it
 yet, so the release keeps the miss. `runs/signoff.csv` holds the figures of run 13, written by
 `signoff run --record`.
 
