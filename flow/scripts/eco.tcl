@@ -87,16 +87,8 @@ set slew_swaps 0
 set slew_left  {}
 foreach pass {1 2 3} {
   set drivers {}
-  foreach name [slew_violators] {
-    set pin [sta_pin $name]
-    if {[llength $pin] != 1} {
-      utl::error FLW 84 "Slew violator $name names [llength $pin] pins."
-    }
-    foreach term [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
-      if {[$term isOutputSignal]} {
-        dict set drivers [[$term getInst] getName] [$term getInst]
-      }
-    }
+  foreach {name entry} [slew_drivers] {
+    dict set drivers $name [lindex $entry 0]
   }
   set slew_left [dict keys $drivers]
   set swapped 0
@@ -121,23 +113,13 @@ puts "Slew: flavour swaps $slew_swaps, pins still over the limit [llength $slew_
 # Hold: combinational cells on a path short of hold go to the next slower
 # flavour, one a path and pass from the endpoint back, until the path has 3 ps
 # (sign-off's extraction read up to 0.7 ps apart from the flow's on run 6),
-# as long as every path through the cell keeps 5 ps of setup at SS. A swap that breaks it, or puts a pin
-# over the slew limit, is taken back.
-proc worst_hold_to {pin} {
+# as long as every path through the cell keeps 5 ps of setup at SS. A swap
+# that breaks it, or puts a pin over the slew limit, is taken back.
+# The worst hold slack at SS and FF of the paths -to or -through a pin
+proc worst_hold {how pin} {
   set worst 1e9
   foreach corner {ss ff} {
-    set path_end [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0]
-    if {$path_end ne ""} {
-      set worst [expr {min($worst, [get_property $path_end slack])}]
-    }
-  }
-  return $worst
-}
-
-proc worst_hold_through {pin} {
-  set worst 1e9
-  foreach corner {ss ff} {
-    set path_end [lindex [find_timing_paths -through $pin -path_delay min -scenes $corner] 0]
+    set path_end [lindex [find_timing_paths $how $pin -path_delay min -scenes $corner] 0]
     if {$path_end ne ""} {
       set worst [expr {min($worst, [get_property $path_end slack])}]
     }
@@ -160,22 +142,22 @@ proc capture_flavour {pin} {
   }
   set launched_hold 1e9
   foreach output $outputs {
-    set launched_hold [expr {min($launched_hold, [worst_hold_through $output])}]
+    set launched_hold [expr {min($launched_hold, [worst_hold -through $output])}]
   }
   set best $original
-  set best_hold [worst_hold_to $pin]
+  set best_hold [worst_hold -to $pin]
   foreach tag {R L SL} {
     set master [flavour_master $original $tag]
     if {$tag eq [flavour $original] || $master eq "NULL"} {
       continue
     }
     $inst swapMaster $master
-    set hold [worst_hold_to $pin]
+    set hold [worst_hold -to $pin]
     set setup [worst_setup_through $pin]
     set launched 1e9
     foreach output $outputs {
       set setup [expr {min($setup, [worst_setup_through $output])}]
-      set launched [expr {min($launched, [worst_hold_through $output])}]
+      set launched [expr {min($launched, [worst_hold -through $output])}]
     }
     # the paths that the register launches keep their hold slack too
     if {$hold > $best_hold && $setup >= $setup_guard && $launched >= min($launched_hold, $::hold_target) && [llength [slew_violators]] <= [llength $slew_left]} {

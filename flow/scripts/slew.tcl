@@ -73,23 +73,29 @@ proc sta_pin {name} {
   return [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
 }
 
+# The drivers of the pins over the limit: name -> {instance net}
+proc slew_drivers {} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [sta_pin $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 61 "Slew violator $name names [llength $pin] pins."
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [list [$term getInst] $net]
+      }
+    }
+  }
+  return $drivers
+}
+
 proc mend_slew {} {
   set upsized  0
   set buffered 0
   foreach pass {1 2 3} {
-    set drivers {}
-    foreach name [slew_violators] {
-      set pin [sta_pin $name]
-      if {[llength $pin] != 1} {
-        utl::error FLW 61 "Slew violator $name names [llength $pin] pins."
-      }
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          dict set drivers [[$term getInst] getName] [list [$term getInst] $net]
-        }
-      }
-    }
+    set drivers [slew_drivers]
     if {[dict size $drivers] == 0} {
       break
     }
