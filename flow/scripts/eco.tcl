@@ -12,6 +12,20 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_names.tcl]
 
+# A pin of a timing path by its reported name. A macro's pin indexes a bus
+# (u_macro_2/wdata_in[36]), so only the brackets of the flat instance name are
+# escaped; sta_pin escapes them all and finds no macro pin (run 15 stopped
+# here on a hold endpoint at a macro's write data). Empty if there is none.
+proc path_pin {name} {
+  set name  [string map {\\ {}} $name]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return {}
+  }
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
+}
+
 read_extracted $report_dir/5_3_eco_before.spef
 read_built_sdc
 stage_report 5_3_eco_before
@@ -169,6 +183,51 @@ proc capture_flavour {pin} {
   return [expr {$best ne $original}]
 }
 
+proc launch_flavour {pin end_pin} {
+  global setup_guard slew_left hold_target
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set original [[$inst getMaster] getName]
+  set next [dict get {SL L L R R {} {} {}} [flavour $original]]
+  if {$next eq "" || ![sequential $original]} {
+    return 0
+  }
+  set outputs {}
+  set inputs  {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set term_pin [sta_pin "[$inst getName]/[[$term getMTerm] getName]"]
+    if {[$term isOutputSignal]} {
+      lappend outputs $term_pin
+    } elseif {[$term isInputSignal]} {
+      lappend inputs $term_pin
+    }
+  }
+  set before_end [worst_hold -to $end_pin]
+  set before_in  1e9
+  foreach input $inputs {
+    set before_in [expr {min($before_in, [worst_hold -to $input])}]
+  }
+  $inst swapMaster [flavour_master $original $next]
+  set setup 1e9
+  foreach output $outputs {
+    set setup [expr {min($setup, [worst_setup_through $output])}]
+  }
+  set held 1e9
+  foreach input $inputs {
+    set setup [expr {min($setup, [worst_setup_through $input])}]
+    set held  [expr {min($held, [worst_hold -to $input])}]
+  }
+  if {[worst_hold -to $end_pin] > $before_end && $setup >= $setup_guard
+      && $held >= min($before_in, $hold_target) && [llength [slew_violators]] <= [llength $slew_left]} {
+    puts "Hold: launching register [$inst getName] $original -> $next for [get_full_name $end_pin]"
+    return 1
+  }
+  $inst swapMaster [[ord::get_db] findMaster $original]
+  return 0
+}
+
 set hold_target 3.0
 set setup_guard 5.0
 set hold_swaps  0
@@ -200,7 +259,10 @@ foreach pass {1 2 3 4 5 6} {
   foreach {end names} $candidates {
     set done 0
     foreach name $names {
-      set pin [sta_pin $name]
+      set pin [path_pin $name]
+      if {$pin eq ""} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master_name [[$inst getMaster] getName]
       set next [dict get {SL L L R R {} {} {}} [flavour $master_name]]
@@ -219,8 +281,20 @@ foreach pass {1 2 3 4 5 6} {
     # With no cell on the path left to slow, the capturing register itself
     # takes the flavour with the best hold slack at its pin, if setup keeps
     # the guard at that pin and on its output.
-    if {!$done && [string first / $end] >= 0 && [capture_flavour [sta_pin $end]]} {
+    set end_pin [path_pin $end]
+    if {!$done && $end_pin ne "" && [capture_flavour $end_pin]} {
       incr swapped
+      set done 1
+    }
+    # A macro's data pin has no flavour of its own (run 15: a flop and one
+    # inverter, already RVT, to a register file's write data, -0.7 ps at FF),
+    # so the launching register goes one flavour slower if that keeps the
+    # setup guard and the hold target on all its own paths.
+    if {!$done && $end_pin ne "" && [llength $names] > 0} {
+      set launch_pin [path_pin [lindex $names end]]
+      if {$launch_pin ne "" && [launch_flavour $launch_pin $end_pin]} {
+        incr swapped
+      }
     }
   }
   incr hold_swaps $swapped
