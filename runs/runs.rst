@@ -24,11 +24,12 @@ Run  Stage reached            WNS (ps)    TNS (ps)   Hold (ps)  Global-route ove
 12   droute of run 8          n/a         n/a        n/a        0                       killed    n/a    n/a           `08_release.rst`
 13   release, sign-off              +3.5        0.0      -39.3  0                       0         49479         10608  `08_release.rst`
 14   shift stage alone              +0.8        0.0       +1.0  n/a                     not run   n/a    n/a           `08_release.rst`
+15   release 1.1, sign-off          +3.7        0.0       +2.2  0                       0         49261         10593  `09_run15.rst`
 ===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
 included. Area is the cell and macro area. Hold is the worst of SS and FF,
-and from run 6 on the worst of both modes. Run 6 and 13 figures are sign-off's, on
+and from run 6 on the worst of both modes. Run 6, 13 and 15 figures are sign-off's, on
 its own extraction of the final layout. ``signoff.csv`` beside this file is
 written by ``signoff run signoff/ring_stop.toml --record`` and holds the main
 figures that later runs are compared with.

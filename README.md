@@ -9,65 +9,62 @@ on data, 14 two-port register-file macros, and an APB3 register block on its
 own clock. It is implemented flat on the ASAP7 PDK reduced to seven metal
 layers (M1 to M7) at 1.1 GHz.
 
-![Routed ring stop of run 13: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
+![Routed ring stop of run 15: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 13
-is the release run (`runs/08_release.rst`), built by `make signoff` from a
-clean checkout into an empty build folder, from commit `a4e7969` to the
-detailed route and from commit `67b0c67` from the ECO on. Release 1.0 is
-tagged `v1.0` (commit `1dc667f`, records and views of run 13); later commits
-change the shift stage for the next run and have not been routed.
+result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 15
+is the latest full run (`runs/09_run15.rst`), built by `make signoff` from a
+clean checkout into an empty build folder, from commit `efb1ad1` to the
+detailed route and from commit `c2393a3` from the ECO on. Release 1.1 is
+tagged `v1.1` (records and views of run 15). Release 1.0 (`v1.0`) holds run
+13.
 
-The design is **not signed off**. Sign-off of run 13 ends in
-**SIGNOFF OPEN**: 29 checks pass and `slack` is open, on shift-mode hold at
-twelve scan input paths, listed in `signoff/pending`. Every functional
-timing check passes at every corner.
+The design is **not signed off**. Sign-off of run 15 ends in
+**SIGNOFF OPEN**: 29 checks pass, and `electrical` is open on the slew of one net at
+FF, listed in `signoff/pending`. Every timing check passes in both modes at
+every corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | run 13, bench `test=workload` |
-| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | run 13, bench `test=workload` |
-| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +3.5 ps func; shift +222.6 ps (sign-off, extracted) | run 13 |
-| Hold at SS, TT and FF | slack >= 0 | func +5.1, +6.6 and +2.2 ps; **shift -39.3, -28.9 and -22.5 ps** on 12 scan input paths (open) | run 13 |
-| Ring ports inside the stop | 320 ps (562 ps port delays) | in the func setup figure above | run 13 |
-| Clock | port registers near the mean arrival | skew 37.3 ps, port skew 19.4 ps (sign-off `clocks` passes) | run 13 |
-| Size | about 47,000 cells | 40,626 synthesized, 49,479 placed with taps, tree and repair | run 13 |
-| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.2% of the 197.64 x 97.74 um core | run 13 |
-| SLVT share | at most 28% of cells | 1.76% of the final cells, 871 of 49,479 (own script) | run 13 |
-| Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 13 |
-| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.7 mW, M7 feed points | run 13 |
-| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 13 |
-| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist in 945 cycles | run 13 |
-| Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 13 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed; slack open (shift hold) | run 13 |
+| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | run 15, bench `test=workload` |
+| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | run 15, bench `test=workload` |
+| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +3.7 ps func; shift +224.0 ps (sign-off, extracted) | run 15 |
+| Hold at SS, TT and FF | slack >= 0 | +4.3, +5.0 and +2.2 ps in func and in shift (sign-off, extracted) | run 15 |
+| Ring ports inside the stop | 320 ps (562 ps port delays) | in the func setup figure above | run 15 |
+| Slew | at most 320 ps | **324.6 ps at FF on 19 load pins of one net** (open); 308.9 ps at SS | run 15 |
+| Clock | port registers near the mean arrival | skew 36.6 ps, port skew 19.9 ps (sign-off `clocks` passes) | run 15 |
+| Size | about 47,000 cells | 40,626 synthesized, 49,261 placed with taps, tree and repair | run 15 |
+| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.1% of the 197.64 x 97.74 um core | run 15 |
+| SLVT share | at most 28% of cells | 1.75% of the final cells, 863 of 49,261 (own script) | run 15 |
+| Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 15 |
+| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.7 mW, M7 feed points | run 15 |
+| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 15 |
+| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist in 945 cycles | run 15 |
+| Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 15 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 29 passed; electrical open (slew at FF) | run 15 |
 
 ## Status
 
 The RTL is frozen and the outline fixed. The flow runs from the RTL to a
 seven-layer GDS, and `make signoff` runs the whole sign-off in both modes,
 builds the hand-off views (`make handoff`) and runs the project's own checks.
-Run 13 closed the functional timing and the slew limit that run 6 missed:
-wire capacitance fitted to the seven-layer extraction (setup moved by -8.5 ps
-from global route to extraction, against -55.8 ps before), hold delay kept off
-the ring input port nets and moved onto its load, the tile ports' budget on the
-scan outputs, an upsized driver where a load pin was over the slew limit, an
-ECO that changes threshold flavours only (a sized ECO needs a whole new
-detailed route, `runs/07_eco_reroute.rst`), and the removal of the three
-supply via stacks that the router left too close to scan-enable wires.
+Run 13 closed the functional timing and run 15 the shift-mode hold at the scan
+inputs: the shift stage now holds only the scan flops' scan enables, so the
+clock gates pass their clocks in its timing and the paths from `scan_in` to
+the first flop of each chain get hold repair (`runs/08_release.rst`, sections
+5 and 6; `runs/09_run15.rst`, section 2). Run 15's ECO also slows a launching
+register where a hold path ends on a macro pin.
 
-Open: shift-mode hold from `scan_in[k]` to the first flop of twelve chains
-(-39.3 ps at SS). The flow's shift stage never timed these paths: the shift
-constraints hold `scan_en` at 1, which also holds the clock gates' SE pins,
-and OpenSTA then passes no clock edge through those gates, so the registers
-behind them have no clock in the flow while sign-off times them
-(`runs/08_release.rst`, section 5). The shift stage now holds only the scan
-flops' SE pins; run 14 ran that stage alone and repaired the scan input
-paths with 23 delay cells, func figures unchanged, but no routed run carries it
-yet, so the release keeps the miss. `runs/signoff.csv` holds the figures of run 13, written by
-`signoff run --record`.
+Open: at FF, 19 load pins of one net are over the 320 ps slew limit, worst
+324.6 ps. Placement gave its BUFx10 driver 102 loads, and the routed wire's
+resistance with the loads' capacitance sets the far pins' slew; global route
+estimated 182 ps there, so its slew step never acted, and the ECO, which
+changes threshold flavours only, cannot mend it (`runs/09_run15.rst`,
+section 5). The fix, a fanout limit in the stages that buffer, needs a
+new route. `runs/signoff.csv` holds the figures of run 15,
+written by `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
 the layer check of the GDS, the scan shift simulation, the SLVT share,
@@ -87,7 +84,7 @@ reset check. Each has a negative case that must fail.
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report, abutment) |
-| `handoff/` | abstract LEF and Liberty models of run 13, rebuilt by `make handoff` |
+| `handoff/` | abstract LEF and Liberty models of run 15, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
 
