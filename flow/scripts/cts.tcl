@@ -412,6 +412,7 @@ puts [format "Chain links      %.0f um placed order, %.0f um taken again" $befor
 # Port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+limit_fanout
 estimate_parasitics -placement
 stage_report 4_cts_pre_repair
 

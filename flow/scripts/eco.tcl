@@ -12,20 +12,6 @@ set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_names.tcl]
 
-# A pin of a timing path by its reported name. A macro's pin indexes a bus
-# (u_macro_2/wdata_in[36]), so only the brackets of the flat instance name are
-# escaped; sta_pin escapes them all and finds no macro pin (run 15 stopped
-# here on a hold endpoint at a macro's write data). Empty if there is none.
-proc path_pin {name} {
-  set name  [string map {\\ {}} $name]
-  set slash [string last / $name]
-  if {$slash < 0} {
-    return {}
-  }
-  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-  return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
-}
-
 read_extracted $report_dir/5_3_eco_before.spef
 read_built_sdc
 stage_report 5_3_eco_before
@@ -259,7 +245,7 @@ foreach pass {1 2 3 4 5 6} {
   foreach {end names} $candidates {
     set done 0
     foreach name $names {
-      set pin [path_pin $name]
+      set pin [sta_pin $name]
       if {$pin eq ""} {
         continue
       }
@@ -281,7 +267,7 @@ foreach pass {1 2 3 4 5 6} {
     # With no cell on the path left to slow, the capturing register itself
     # takes the flavour with the best hold slack at its pin, if setup keeps
     # the guard at that pin and on its output.
-    set end_pin [path_pin $end]
+    set end_pin [sta_pin $end]
     if {!$done && $end_pin ne "" && [capture_flavour $end_pin]} {
       incr swapped
       set done 1
@@ -291,7 +277,7 @@ foreach pass {1 2 3 4 5 6} {
     # so the launching register goes one flavour slower if that keeps the
     # setup guard and the hold target on all its own paths.
     if {!$done && $end_pin ne "" && [llength $names] > 0} {
-      set launch_pin [path_pin [lindex $names end]]
+      set launch_pin [sta_pin [lindex $names end]]
       if {$launch_pin ne "" && [launch_flavour $launch_pin $end_pin]} {
         incr swapped
       }

@@ -70,6 +70,7 @@ check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
 estimate_parasitics -global_routing
 read_built_sdc
+limit_fanout
 stage_report 5_1_grt_pre_repair
 
 # The slew limit is 320 ps at SS. The margin covers the gap between the

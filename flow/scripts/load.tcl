@@ -104,3 +104,14 @@ proc load_stage {odb corners} {
   read_sdc $::env(SDC_FILE)
   apply_flow_settings
 }
+
+# Run 15 left BUFx10 drivers with up to 109 loads. One with 102 loads, routed
+# over 91 um of M2 to M4 with 342 vias, read 182 ps of slew at its far pins on
+# global-route parasitics and 324.6 ps at FF on the extraction, over the
+# 320 ps limit, which the ECO cannot mend by threshold flavours. The stages
+# that buffer or take buffers out (placement, tree, global route) hold every
+# driver to 64 loads. The limit is the flow's own, not the constraints', so
+# the hand-off SDC does not carry it.
+proc limit_fanout {} {
+  set_max_fanout 64 [current_design]
+}

@@ -50,6 +50,7 @@ puts "Setup at SS after global placement: [corner_slack ss max]"
 # The constraints hold scan_en at 0, and the resizer leaves a constant net
 # alone. It is freed for the one repair that gives it a buffer tree, since it
 # reaches every scan flop and clock gate.
+limit_fanout
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

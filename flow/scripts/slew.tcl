@@ -69,8 +69,16 @@ proc far_loads {driver net} {
   return $pins
 }
 
+# A pin by its reported name. Brackets are escaped in the flat instance name
+# only, since a macro's pin indexes a bus (wdata_in[36]). Empty if none.
 proc sta_pin {name} {
-  return [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  set name  [string map {\\ {}} $name]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return {}
+  }
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
 }
 
 # The drivers of the pins over the limit: name -> {instance net}
