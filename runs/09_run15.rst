@@ -150,8 +150,8 @@ the router's vias land on BUFx10, but it is two sites wider, and the
 neighbour on the right abuts. Placement's report lists 495 nets with more than
 32 loads, the largest 109, most driven by a BUFx10.
 
-The fix is a fanout limit in the stages that buffer. It needs a new route,
-so run 15 carries the miss in ``signoff/pending``.
+The fix is a fanout limit of 64 loads in the stages that buffer (section 7).
+It needs a new route, so run 15 carries the miss in ``signoff/pending``.
 
 6. Recorded sign-off
 ====================
@@ -184,7 +184,36 @@ Every own check and its negative case passed again, and ``make signoff``
 ended in ``MAKE SIGNOFF FAIL (1 steps)``, the one step being the sign-off,
 which passes only on SIGNOFF PASS.
 
-7. Noticed and left
+7. Run 16: fanout limit at placement, to global route
+=====================================================
+
+Run 16 took the fanout limit from a clean checkout to global route in a
+build folder of its own, at 8 threads, to judge it before a detailed route.
+A first try (run 16a) set the limit only before placement's
+``repair_design``. Placement then left no driver with more than 64 loads, but
+the tree stage's setup repair took buffers out again and left three nets at
+83, 71 and 65 loads. The limit is now set in every stage that buffers or
+takes buffers out: placement, the tree stage and global route
+(``limit_fanout`` in ``flow/scripts/load.tcl``). It is the flow's own
+setting, so the hand-off constraints do not carry it.
+
+=================================  ==========  ==========  ==========  ==========================
+Stage, run 16                      Setup SS    Hold SS     Hold FF     Run 15
+=================================  ==========  ==========  ==========  ==========================
+placement                               +0.0       +10.2        +0.0   +18.1 / +10.2 / +0.0
+clock tree, after repair                +0.4        +1.1        +2.6   +0.8 / +1.0 / +2.7
+shift stage, shift mode                +143.9       +31.5       +15.9   +225.7 / +31.9 / +16.1
+global route, after repair              +9.2        +2.0        +0.1   +0.1 / +1.2 / +0.1
+=================================  ==========  ==========  ==========  ==========================
+
+After global route no net has more than 64 loads (run 15: 66 nets over 64,
+the largest 109). Global route has no overflow, with M2 at 38.2 %, M3 41.5 %,
+M4 52.7 %, M5 23.2 %, M6 45.1 % and M7 4.7 %, and the design area is
+10,692 um2 against run 15's 10,649 um2. Run 16 was not routed in detail,
+so whether the routed slew of the largest nets now stays under the limit at
+FF is not shown yet.
+
+8. Noticed and left
 ===================
 
 * After the ECO stopped, the first mend was made in ``flow/scripts/slew.tcl``,
@@ -195,7 +224,13 @@ which passes only on SIGNOFF PASS.
   its congestion map only. The routed database and every stage before it are
   the ones of the clean run.
 * ``sta_pin`` in ``flow/scripts/slew.tcl``, which the slew steps of global
-  route and the ECO share, escapes every bracket too and would stop on a
-  macro pin over the limit. None has been over it so far.
+  route and the ECO share, escaped every bracket too and would have stopped
+  on a macro pin over the limit. After the release commit it takes the ECO's
+  bus-aware lookup, which the ECO now uses as well; rerun on run 15's routed
+  database, the ECO chose the same 50 swaps and removed the same two stacks.
+* Placement's setup slack fell from +18.1 to 0.0 ps with the fanout limit, and
+  the shift mode's setup slack at the shift stage from +225.7 to +143.9 ps;
+  global route then read +9.2 ps (run 15: +0.1 ps). Where the placement
+  margin went was not traced.
 * Hold at FF is +2.2 ps at sign-off, on a ring input. Flat timing of a top
   can read hold inside a block a few ps worse than the block alone.

@@ -25,6 +25,7 @@ Run  Stage reached            WNS (ps)    TNS (ps)   Hold (ps)  Global-route ove
 13   release, sign-off              +3.5        0.0      -39.3  0                       0         49479         10608  `08_release.rst`
 14   shift stage alone              +0.8        0.0       +1.0  n/a                     not run   n/a    n/a           `08_release.rst`
 15   release 1.1, sign-off          +3.7        0.0       +2.2  0                       0         49261         10593  `09_run15.rst`
+16   global route, fanout 64        +9.2        0.0       +0.1  0                       not run   n/a    n/a           `09_run15.rst`
 ===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells

@@ -19,7 +19,8 @@ is the latest full run (`runs/09_run15.rst`), built by `make signoff` from a
 clean checkout into an empty build folder, from commit `efb1ad1` to the
 detailed route and from commit `c2393a3` from the ECO on. Release 1.1 is
 tagged `v1.1` (records and views of run 15). Release 1.0 (`v1.0`) holds run
-13.
+13. Commits after the tag change placement for the next run and have not been
+routed.
 
 The design is **not signed off**. Sign-off of run 15 ends in
 **SIGNOFF OPEN**: 29 checks pass, and `electrical` is open on the slew of one net at
@@ -62,8 +63,9 @@ Open: at FF, 19 load pins of one net are over the 320 ps slew limit, worst
 resistance with the loads' capacitance sets the far pins' slew; global route
 estimated 182 ps there, so its slew step never acted, and the ECO, which
 changes threshold flavours only, cannot mend it (`runs/09_run15.rst`,
-section 5). The fix, a fanout limit in the stages that buffer, needs a
-new route. `runs/signoff.csv` holds the figures of run 15,
+section 5). The flow now holds every driver to 64 loads in the stages that
+buffer; run 16 took that to global route (setup +9.2 ps at SS, 0 overflow), but
+no routed run carries it yet. `runs/signoff.csv` holds the figures of run 15,
 written by `signoff run --record`.
 
 Own checks stand beside the sign-off command for what it does not measure:
