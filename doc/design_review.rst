@@ -45,8 +45,8 @@ the run that covers them.
 |     | buffer, for ever.                            |          |                                          |                              |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | 3   | With 320 ps port delays each stop may spend  | serious  | Both ring port paths inside the stop are | sign-off timing in func at   |
-|     | 562 ps on each side of the abutment and      |          | held to 320 ps by 562 ps of input and    | SS (not run yet), placed     |
-|     | still pass its own sign-off. Two abutted     |          | output delay, so an abutment takes at    | timing of run 3              |
+|     | 562 ps on each side of the abutment and      |          | held to 320 ps by 562 ps of input and    | SS (run 17), placed timing   |
+|     | still pass its own sign-off. Two abutted     |          | output delay, so an abutment takes at    | of run 3                     |
 |     | stops then need up to 1,124 ps from exit to  |          | most 640 ps. The input decode fits       |                              |
 |     | entry register, against 882 ps.              |          | within the 320 ps.                       |                              |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
@@ -168,8 +168,9 @@ test=mixed +seed=1     random traffic, stalls, marks, losses and limits         
 test=mixed +seed=2     random traffic, stalls, marks, losses and limits                                 pass
 =====================  ===============================================================================  =====================================
 
-The final netlist has not been simulated yet, because there is no routed
-database. The other covering runs and their results are listed below.
+Every testbench run named above also passes on the synthesized and on the
+final netlist of run 17 (sign-off ``gatesim``, 24 of 24). The other covering
+runs and their results are listed below.
 
 =================================  ===============================================================  ======================
 Run                                Result                                                           Source
@@ -180,7 +181,8 @@ class pipeline model               no error in the holds run (973,068 states) an
                                    reservations run (23,040 states), and ``BUG=stale_match``,
                                    ``BUG=stale_count``, ``BUG=source_hold`` and ``BUG=pass_skip``
                                    each fail
-sign-off timing in func at SS      not run yet                                                      none
+sign-off timing in func at SS      setup +5.2 ps worst at SS with the 562 ps port delays on         run 17
+                                   every ring port, on extracted parasitics (sign-off ``slack``)
 placed timing of run 3             setup at SS +24.3 ps worst with the 562 ps ring port delays,     run 3
                                    ideal clocks and no extraction
 global-route probe of the first    no overflow, M4 at 64% and M6 at 62%                             run 3

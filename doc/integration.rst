@@ -12,9 +12,11 @@ to its east edge and back, and connects to its tile, an APB master, the
 clocks, the resets and the scan chains on its south edge. Neighbouring stops
 abut west edge to east edge, so their ring ports meet without wiring.
 
-Every figure in this document comes from run 15, the latest full run of the
-flow. The block is not signed off. Sign-off of run 15 ends in SIGNOFF OPEN,
-with 28 checks passed and one open, the slew on one net at FF (section 10).
+Every figure in this document comes from run 17, the latest full run of the
+flow. The block is signed off. The recorded sign-off of run 17 ends in
+SIGNOFF PASS with 29 checks passed, and the final rerun of its sign-off with
+30, the record check included. The frozen, antenna, levels and faults checks
+do not apply to this block.
 
 The function, registers and port behaviour are given in Ring Stop
 Interface, and the sizes, budgets and resets in Ring Stop Specification.
@@ -62,8 +64,8 @@ abutment only.
 ------------------------
 
 Every pin is a rectangle 0.2 um deep from the die edge, as wide as its
-layer's minimum width. The pins of run 15 are listed below. The pin section
-of its final DEF and its abstract match those of run 13, so every pin is where
+layer's minimum width. The pins of run 17 are listed below. The pin section
+of its final DEF and its abstract match those of run 15, so every pin is where
 it was.
 
 ==========  =====  ==========  ===========  ==========================
@@ -76,7 +78,7 @@ south       M5             24  144 or more  3.564 to 196.620 from west
 
 The ring pins use every other M4 track and every other M6 track, taken
 together in order of height, so neighbouring pins alternate between the layers
-without a fixed pattern and the strip holds 18.2 pins per um. In run 15, 590 of
+without a fixed pattern and the strip holds 18.2 pins per um. In run 17, 590 of
 the 1,032 pins on each ring edge are on M4 and 442 on M6, at the same heights
 on the west and east edges. The south pins are spread evenly over the M5
 tracks that clear the supply straps, at least two tracks apart, from the
@@ -92,7 +94,7 @@ centre out to 3 um from each corner.
 The ring pins are ordered from the top of the strip down by class, and in
 each class from bit 0. The two directions alternate bit by bit, with the
 clockwise pin of each bit above the counterclockwise one. The classes take
-the heights listed below in run 15, which are the same on both edges.
+the heights listed below in run 17, which are the same on both edges.
 
 =====  ====  ==========================  ==========================  ====================  ====  ====
 Class  Pins  First (west, east)          Last (west, east)           Height (um)           M4    M6
@@ -116,9 +118,9 @@ every pin are in the abstract.
 3.2 South edge
 --------------
 
-``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 15. The
+``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 17. The
 other south pins are placed from the centre outwards in the order listed
-below with their places in run 15,
+below with their places in run 17,
 the eject ports under the receive macros to the west and the inject ports
 under the inject macros to the east. Within a group the bits of each bus run
 from bit 0 outwards, and the buses follow the order of their names (flit,
@@ -154,20 +156,20 @@ and ``apb_pwrite``.
 ---------------
 
 The block has two clock ports, asynchronous to each other in the functional
-mode. Their insertion delays in run 15 are listed below, as the mean arrival at
+mode. Their insertion delays in run 17 are listed below, as the mean arrival at
 the registers from the clock pin.
 
 =====  ======  ==============  ========  ========  ========  ======================
 Clock  Pin     Period          SS (ps)   TT (ps)   FF (ps)   Port registers, SS
 =====  ======  ==============  ========  ========  ========  ======================
-clk    south   909 ps, func       319.3     232.5     184.1  within 16.1 ps of mean
-pclk   south   10 ns              143.2     102.0      79.2  within 1.8 ps of mean
+clk    south   909 ps, func       318.3     232.0     183.9  within 13.7 ps of mean
+pclk   south   10 ns              143.1     101.9      79.1  within 2.0 ps of mean
 =====  ======  ==============  ========  ========  ========  ======================
 
-The skew of ``clk`` over all its registers is 36.6 ps in run 15. Both clocks
+The skew of ``clk`` over all its registers is 36.9 ps in run 17. Both clocks
 run at 10 ns in the shift mode. The macros' clock pins are placed on the
-register tree and arrive 55.1 ps ahead of the mean register arrival at SS in
-run 15.
+register tree and arrive 56.9 ps ahead of the mean register arrival at SS in
+run 17.
 
 4.2 Port timing
 ---------------
@@ -186,7 +188,7 @@ every port, shift mode            both            5,973                4,000
 ================================  ======  =============  ===================
 
 A neighbour therefore sees the ring outputs launched at the stop's mean
-register arrival, 319.3 ps after the ``clk`` pin at SS in run 15, and captures
+register arrival, 318.3 ps after the ``clk`` pin at SS in run 17, and captures
 them at its own mean arrival. Both stops are the same block, and with the same
 edge at both ``clk`` pins the insertion delay cancels. Only the difference
 between the two pins counts against the abutment.
@@ -195,30 +197,31 @@ between the two pins counts against the abutment.
 -------------------
 
 The margin across an abutment follows from the worst ring figures of each
-stop's own sign-off. They are listed below for run 15.
+stop's own sign-off. They are listed below for run 17.
 
 =====================================  ============  ==========
-Figure (run 15)                        Corner        Slack (ps)
+Figure (run 17)                        Corner        Slack (ps)
 =====================================  ============  ==========
-worst output, setup (ring output)      SS                  +3.7
-worst ring input, setup                SS                  +5.3
-worst output of all, hold              FF                 +42.0
-worst ring input, hold                 FF                  +2.2
+worst output, setup (ring output)      SS                  +9.1
+worst ring input, setup                SS                  +5.2
+worst output of all, hold              FF                 +43.3
+worst ring input, hold                 FF                  +2.5
 =====================================  ============  ==========
 
-For setup, the sending stop spends at most 316.3 ps from its exit register to
-the pin and the receiving stop at most 314.7 ps from the pin to its entry
-register, 631.0 ps of the 882 ps left after the setup uncertainty. That leaves
-251.0 ps at SS in run 15 for a receiving ``clk`` pin that is earlier than the
-sending one. For hold, the outputs change at least 42.0 ps later than the hold
-check requires and the ring inputs have 2.2 ps to spare, which leaves 44.2 ps
-at FF in run 15 for a receiving ``clk`` pin that is later than the sending
-one. Every abutment carries both directions, so the ``clk`` pins of
-neighbouring stops must arrive within 44.2 ps of each other at FF, and hold
-at FF sets the bound. These bounds combine worst figures of different paths,
-so they are conservative. Run 15 also timed two abutted stops from their
-Liberty models with one clock at both ``clk`` pins, and the worst ring path
-there has 323.0 ps of setup slack at SS and 97.9 ps of hold slack at FF.
+For setup, the sending stop spends at most 310.9 ps from its exit register to
+the pin and the receiving stop at most 314.8 ps from the pin to its entry
+register, 625.7 ps of the 882 ps left after the setup uncertainty. That leaves
+256.3 ps at SS in run 17 for a receiving ``clk`` pin that is earlier than the
+sending one. For hold, the outputs change at least 43.3 ps later than the hold
+check requires and the ring inputs have 2.5 ps to spare. Added before rounding
+(43.26 and 2.45 ps), they leave 45.7 ps at FF in run 17 for a receiving
+``clk`` pin that is later than the sending one. Every abutment carries both
+directions, so the ``clk`` pins of neighbouring stops must arrive within
+45.7 ps of each other at FF, and hold at FF sets the bound. These bounds
+combine worst figures of different paths, so they are conservative. Run 17
+also timed two abutted stops from their Liberty models with one clock at both
+``clk`` pins, and the worst ring path there has 330.3 ps of setup slack at SS
+and 97.8 ps of hold slack at FF.
 
 =========
 5. Resets
@@ -270,10 +273,10 @@ mean ``pclk`` arrival.
 ==============
 
 The flow inserts full scan in 16 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. In run 15 the chains hold 688 or 689 flops each, 11,014 in
+``scan_out[k]``. In run 17 the chains hold 688 or 689 flops each, 11,014 in
 all, and one lockup latch (``DLLx1_ASAP7_75t_R``) where the chain that holds
 the APB flops passes from ``pclk`` flops to ``clk`` flops. The macros are not
-in the chains. Run 15 shifted through every chain of the final netlist in 945
+in the chains. Run 17 shifted through every chain of the final netlist in 945
 cycles.
 
 The mode pins are set as listed below.
@@ -292,11 +295,14 @@ In the shift mode both clocks come from the tester at 100 MHz and in phase,
 and every port has between 0 and 4 ns of input and output delay. The flow's
 shift stage repairs hold on the shift constraints, in which only the scan
 flops' SE pins are held at 1. The clock gates therefore pass their clocks in
-its timing, and in run 15 it repaired the paths from the scan inputs with 23
+its timing, and in run 17 it repaired the paths from the scan inputs with 23
 hold buffers. Hold in the shift mode passes at every corner in the sign-off
-of run 15, with 4.3 ps to spare at SS, 5.0 ps at TT and 2.2 ps at FF. In the
-func mode the ``scan_out`` ports take the tile ports' budget. All scan pins
-are on the south edge (section 3.2).
+of run 17, with 6.0 ps to spare at SS, 5.8 ps at TT and 2.5 ps at FF. In the
+func mode the ``scan_out`` ports take the tile ports' budget. The last flop of
+the chain to ``scan_out[15]`` is placed 17.4 um from the west edge and drives
+the output buffer beside the pin over 89 um of wire. The input of that buffer
+has the worst slew of run 17, 317.8 ps at SS, only 2.2 ps under the 320 ps
+limit. All scan pins are on the south edge (section 3.2).
 
 ========
 8. Power
@@ -307,7 +313,7 @@ are on the south edge (section 3.2).
 
 The supply enters on M7 straps, which are the VDD and VSS pins of the
 abstract. Below them the grid has M5 straps in pairs at the same pitch, M6
-straps, and M1 and M2 rails. The M7 straps of run 15 are listed below.
+straps, and M1 and M2 rails. The M7 straps of run 17 are listed below.
 
 ==============================  ==========================================
 Item                            Value
@@ -323,7 +329,7 @@ length                          1.071 to 98.829 um
 The chip supplies each strap at fixed feed points, placed by the feed-point
 script where an M6 strap of the same net crosses the M7 strap. Their
 coordinates are in ``signoff/ring_stop.power.toml``, which the script
-generates, and are summarized below for run 15.
+generates, and are summarized below for run 17.
 
 ====  ======  ==========  ===============================================
 Net   Points  Per strap   Spacing along the strap
@@ -332,18 +338,18 @@ VDD     304          16   12.6 um below 62 um, 3.15 um over the macro band
 VSS     285          15   12.6 um below 62 um, 3.15 um over the macro band
 ====  ======  ==========  ===============================================
 
-The widest gap between feed points on one strap is 12.6 um in run 15, against
+The widest gap between feed points on one strap is 12.6 um in run 17, against
 the specification's limit of 20 um, and each strap end lies at most 10 um
 from its nearest point.
 
 8.2 Current and IR drop
 -----------------------
 
-Sign-off of run 15 gives 144.7 mW from the activity of the testbench's
+Sign-off of run 17 gives 144.9 mW from the activity of the testbench's
 workload run. Power and IR drop are analysed at TT, whose supply in the kit is
-0.7 V, so each rail carries about 207 mA (144.7 mW / 0.7 V).
+0.7 V, so each rail carries about 207 mA (144.9 mW / 0.7 V).
 The current per feed point is derived below from that figure, with the
-largest current in one grid segment from the IR analysis of run 15.
+largest current in one grid segment from the IR analysis of run 17.
 
 ====  ===========  ===============  ===============  =====================
 Net   Current      Mean per point   Mean per strap   Largest in one segment
@@ -352,7 +358,7 @@ VDD   207 mA       0.68 mA          10.9 mA          4.40 mA
 VSS   207 mA       0.73 mA          10.9 mA          4.35 mA
 ====  ===========  ===============  ===============  =====================
 
-The static IR drop of run 15, with ideal supplies at the feed points, is
+The static IR drop of run 17, with ideal supplies at the feed points, is
 listed below. Both worst points lie at a request receive macro.
 
 ====  ========  =========  =========  ==========
@@ -364,7 +370,7 @@ VSS       2.08       14.5          3          21
 
 The specification gives the whole 3% of each rail to the block. The drops of
 the chip grid and the block add, so a chip that holds their sum to 3% has,
-with the drops of run 15, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
+with the drops of run 17, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
 down to the feed points. The macro models carry no power, so each macro is
 taken at 1.5 mW and whatever its Liberty states, and the power, current and IR
 figures are estimates.
@@ -399,7 +405,7 @@ Each view is made as follows.
   final DEF with the kit's cell layouts, on the technology cut to M1 to M7.
   The kit ships no layout for the register files, so they are empty cells of
   their own names. A project check finds no shape on V7 or above in the GDS
-  of run 15.
+  of run 17.
 * The abstract is written from the final database and checked to have one
   pin for every port, pins on M1 to M7 only, and VDD and VSS on M7. The
   obstruction covers the whole outline on every metal.
@@ -423,16 +429,11 @@ Each view is made as follows.
 10. Not checked
 ================
 
-The checks below were not made on run 15, or were made only in part.
+The checks below were not made on run 17, or were made only in part.
 
-* One sign-off check is open (electrical). At FF, 19 load pins of net
-  ``net5134``, which the BUFx10 ``place5135`` drives with 102 loads, are over
-  the 320 ps slew limit, the worst at 324.6 ps on ``place5134/A``. The same
-  pin reads 308.9 ps at SS and 309.8 ps at TT. Setup and hold pass in both
-  modes at every corner.
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
 * DRC ran on 40 of the die's 200 windows, as the sign-off command chooses.
-  Its 66,335 markers in 17 rules that stock blocks break too are not judged.
+  Its 65,967 markers in 17 rules that stock blocks break too are not judged.
 * The macros are black boxes. The GDS holds no layout for them, DRC and LVS
   see only their LEF pins, and the kit has no LVS deck, so LVS traced the
   metal to the cells' pins.
@@ -454,11 +455,14 @@ The checks below were not made on run 15, or were made only in part.
 * Hold was timed for this block alone. Flat timing of a top that contains
   the block can read hold inside it a few ps worse than the block alone, 4 to
   6 ps for ASAP7 by the sign-off command's notes on closing. That is more
-  than the 2.2 ps that run 15 leaves at FF, and no flat top was timed.
-* The figures of run 15 come from its ``make signoff`` after the ECO fix,
-  which reran the ECO stage and every stage after it in the same build
-  folder. The stages before the ECO were not rerun. The sign-off figures are
-  those of the recorded sign-off of the same build
-  (``signoff run --record``), which ends in SIGNOFF OPEN with 28 checks
-  passed.
+  than the 2.5 ps that run 17 leaves at FF, and no flat top was timed.
+* The figures of run 17 come from one ``make signoff`` from a clean checkout
+  into an empty build folder. The sign-off inside it read the committed
+  Liberty views and the pending slew row of run 15, so its rebuilt and
+  electrical checks failed on them. The views of run 17 and its
+  ``runs/signoff.csv`` were then committed, and the sign-off and the project's
+  own checks were rerun in the same build folder, where no flow stage reran.
+  The sign-off figures are those of the recorded sign-off of that build
+  (``signoff run --record``). The rerun gave the same figures, and every own
+  check passed in both runs.
 * The hand-off views are not compared with the sign-off figures.

@@ -17,14 +17,14 @@ ECO (-47.9 ps). The worst routed path (``u_regs.stop_id[3]`` to
 extraction of the same layout. Its data path grew by 55.8 ps while its clocks
 lost 3 ps, with each wire's capacitance 15 to 25 % above the estimate:
 
-=====================================  ==========  =============
-Stage of the path                      Global (ps)  Extracted (ps)
-=====================================  ==========  =============
-stop_id[3] clock to QN (11.9, 14.6 fF)      114.4          123.3
-place3883 BUFx2                              82.0           93.5
-_59116_ AO221x1 (11.4, 13.4 fF)             101.8          114.4
-data path, launch to D                      802.1          857.9
-=====================================  ==========  =============
+======================================  ===========  ==============
+Stage of the path                       Global (ps)  Extracted (ps)
+======================================  ===========  ==============
+stop_id[3] clock to QN (11.9, 14.6 fF)        114.4           123.3
+place3883 BUFx2                                82.0            93.5
+_59116_ AO221x1 (11.4, 13.4 fF)               101.8           114.4
+data path, launch to D                        802.1           857.9
+======================================  ===========  ==============
 
 The net lengths and the extracted capacitance of all 50,051 signal nets of run
 6 were fitted per layer by least squares (``make correlate-rc``, which writes

@@ -30,9 +30,9 @@ sign-off, shift (extracted)           +224.0        +4.3        +2.2   TT hold +
 =================================  ==========  ==========  ==========  ==========================
 
 Global route held M2 38.9 %, M3 41.7 %, M4 52.9 %, M5 23.3 %, M6 44.3 % and
-M7 4.6 % (``pictures/run15_groute_congestion.png``). The detailed route took
-15 optimization passes (run 13: 64) and ended with two M3 spacing markers,
-each between a scan-enable wire and the M3 pad of a supply via stack
+M7 4.6 % (``pictures/run15_groute_congestion.png``). The detailed route ran
+61 passes (the 0th to the 60th), as in run 13, and ended with two M3 spacing
+markers, each between a scan-enable wire and the M3 pad of a supply via stack
 (``scan_enable_0_37_net`` and ``scan_enable_0_165_net`` against VSS); the ECO
 removed both stacks, as in run 13.
 
