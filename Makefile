@@ -73,6 +73,7 @@ model:
 -include $(PROJECT_DIR)/flow/pnr.mk
 -include $(PROJECT_DIR)/flow/backend.mk
 -include $(PROJECT_DIR)/flow/handoff.mk
+-include $(PROJECT_DIR)/flow/release.mk
 
 # ------------------------------------------------------------------------------
 # Test command
@@ -142,6 +143,42 @@ layout-figures-negative: $(CHECK_DB)
 	fi
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Spares against the plan written at placement. A database from before the
+# clock tree needs CHECK_SPARE_FLOP_DONT_TOUCH=0.
+SPARE_PLAN                  ?= $(PNR_OUT)/reports/3_place_spares.txt
+CHECK_SPARE_FLOP_DONT_TOUCH ?= 1
+SPARE_NEGATIVE              := $(BUILD_DIR)/checks_work/spare_check
+spare_check_env              = env $(PNR_ENV) SPARE_PLAN=$(SPARE_PLAN) \
+                               CHECK_SPARE_FLOP_DONT_TOUCH=$(CHECK_SPARE_FLOP_DONT_TOUCH)
+
+.PHONY: spare-check spare-check-negative
+
+spare-check: $(CHECK_DB)
+	$(spare_check_env) CHECK_DB=$< $(OPENROAD) -no_init -exit tests/spare_check.tcl
+
+# $(1) copy, $(2) item that must fail
+spare_negative = $(spare_check_env) REPORT_DIR=$(SPARE_NEGATIVE)/$(1) CHECK_DB=$(SPARE_NEGATIVE)/$(1).odb \
+	$(OPENROAD) -no_init -exit tests/spare_check.tcl > $(SPARE_NEGATIVE)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|SPARE)' $(SPARE_NEGATIVE)/$(1).log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  $(2)' $(SPARE_NEGATIVE)/$(1).log || \
+	   ! grep -q '^SPARE CHECK FAIL' $(SPARE_NEGATIVE)/$(1).log; then missed="$$missed $(1)"; fi
+
+# Copies with one spare moved by a site, one spare output driving a buffer
+# and one spare input taken off its tie net must each fail on their own line.
+spare-check-negative: $(CHECK_DB)
+	@mkdir -p $(SPARE_NEGATIVE)/spare_moved $(SPARE_NEGATIVE)/spare_loaded $(SPARE_NEGATIVE)/spare_untied
+	CHECK_DB=$< NEGATIVE_DIR=$(SPARE_NEGATIVE) \
+	  $(OPENROAD) -no_init -exit tests/spare_check_negative.tcl > $(SPARE_NEGATIVE)/generate.log 2>&1
+	@missed=""; \
+	$(call spare_negative,spare_moved,spares as planned); \
+	$(call spare_negative,spare_loaded,outputs open); \
+	$(call spare_negative,spare_untied,inputs on group tie nets); \
+	if [ -n "$$missed" ]; then echo "negative spare check: not caught:$$missed"; exit 1; fi; \
+	echo "negative spare check: failed as it must on each of the three copies"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # The flow is rebuilt to the GDS, then the sign-off command and the own checks
@@ -149,9 +186,9 @@ layout-figures-negative: $(CHECK_DB)
 # the target fails at the end if any of them failed.
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
-OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report \
-                 layout-figures layout-figures-negative abutment-check abutment-check-negative \
-                 abutment-timing abutment-timing-negative check-own
+OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report hold-report chain-links \
+                 layout-figures layout-figures-negative spare-check spare-check-negative \
+                 abutment-check abutment-check-negative abutment-timing abutment-timing-negative check-own
 STEP_MAKE      = $(MAKE) --no-print-directory
 
 # $(1) step, $(2) command. The output goes to the terminal and to the step's
@@ -174,8 +211,12 @@ signoff:
 	$(call own_step,scan-shift)
 	$(call own_step,scan-shift-negative)
 	$(call own_step,clock-report)
+	$(call own_step,hold-report)
+	$(call own_step,chain-links)
 	$(call own_step,layout-figures)
 	$(call own_step,layout-figures-negative)
+	$(call own_step,spare-check)
+	$(call own_step,spare-check-negative)
 	$(call own_step,abutment-check)
 	$(call own_step,abutment-check-negative)
 	$(call own_step,abutment-timing)

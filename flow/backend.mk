@@ -62,7 +62,7 @@ $(PNR_OUT)/6_final.odb: $(PNR_STAMPS)/6_final.sha
 # -----------------------------------------------------------------------------
 
 .PHONY: scan_stitch cts shift_hold groute droute eco finish layout \
-        scan-shift scan-shift-negative layer-check layer-check-negative clock-report
+        scan-shift scan-shift-negative layer-check layer-check-negative clock-report hold-report chain-links
 
 scan_stitch: $(PNR_OUT)/3_5_scan.odb
 
@@ -118,6 +118,17 @@ layer-check-negative: $(PNR_OUT)/6_final.odb
 	$(call layer_negative,power,--power $(LAYER_NEGATIVE)/bad_power.toml $(PNR_OUT)/6_final.gds,IR feed points); \
 	if [ -n "$$missed" ]; then echo "negative layer check: not caught:$$missed"; exit 1; fi; \
 	echo "negative layer check: failed as it must on each of the four copies"
+
+# Hold slack at SS, TT and FF in each mode, with the port paths apart
+hold-report: $(PNR_OUT)/6_final.odb
+	for mode in func shift; do \
+	  env $(PNR_ENV) CHECK_DB=$(PNR_OUT)/6_final.odb CHECK_SPEF=$(PNR_OUT)/6_final.spef HOLD_MODE=$$mode \
+	    $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) tests/hold_report.tcl || exit 1; \
+	done
+
+# Routed wire from each scan pin to its chain end
+chain-links: $(PNR_OUT)/6_final.odb
+	env $(PNR_ENV) CHECK_DB=$(PNR_OUT)/6_final.odb $(OPENROAD) -python -exit tests/chain_links.py
 
 clock-report: $(PNR_OUT)/6_final.odb
 	env $(PNR_ENV) CHECK_DB=$(PNR_OUT)/6_final.odb $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) \

@@ -84,7 +84,7 @@ $(eval $(call pnr_stamp,1_1_floorplan,$(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM_F
 $(eval $(call pnr_stamp,1_2_scan,$(PNR_OUT)/1_1_floorplan.odb $(PNR_SCRIPTS)/scan_replace.tcl,$(PNR_OUT)/1_1_floorplan.odb))
 $(eval $(call pnr_stamp,2_1_pdn,$(PNR_OUT)/1_2_scan.odb $(PNR_SCRIPTS)/pdn.tcl,$(PNR_OUT)/1_2_scan.odb))
 $(eval $(call pnr_stamp,2_2_pins,$(PNR_OUT)/2_1_pdn.odb $(PNR_SCRIPTS)/pins.tcl,$(PNR_OUT)/2_1_pdn.odb))
-$(eval $(call pnr_stamp,3_place,$(PNR_OUT)/2_2_pins.odb $(PNR_SDC) $(PNR_SCRIPTS)/place.tcl,$(PNR_OUT)/2_2_pins.odb))
+$(eval $(call pnr_stamp,3_place,$(PNR_OUT)/2_2_pins.odb $(PNR_SDC) $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/spares.tcl,$(PNR_OUT)/2_2_pins.odb))
 $(eval $(call pnr_stamp,4_groute_probe,$(PNR_OUT)/3_place.odb $(PNR_SCRIPTS)/groute_probe.tcl,$(PNR_OUT)/3_place.odb))
 $(eval $(call pnr_stamp,feed_points,$(PNR_OUT)/2_1_pdn.odb $(PNR_SCRIPTS)/feed_points.tcl,$(PNR_OUT)/2_1_pdn.odb))
 

@@ -151,3 +151,13 @@ built     = "build/handoff/ring_stop.lef"
 [[rebuilt]]
 committed = "handoff/ring_stop_*.lib"
 built     = "build/handoff/ring_stop_*.lib"
+
+# ------------------------------------------------------------------------------
+# Hold margin for flat timing at the chip top
+# ------------------------------------------------------------------------------
+
+# Flat timing of the chip reads hold inside a block 4 to 6 ps worse than the
+# block alone, so the block keeps 6 ps at every corner in both modes.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006

@@ -97,8 +97,8 @@ set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup $setup_margin [get_clocks clk]
 set_clock_uncertainty -hold  $hold_margin  [get_clocks clk]
 
-# The model's arcs already carry the block's own derates, so these count twice
-# on them and err on the safe side.
+# The model's arcs carry no derate, so these derate each block once, as the
+# chip top does.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -167,8 +167,12 @@ proc next_link {net} {
   return [list $targets $ports]
 }
 
+# Spare flops are never scan flops, whatever their master.
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[string match eco_spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set scan_flops [$inst getName] 0
   }

@@ -55,6 +55,13 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# The spare flops sit on the tree as sinks, so they take dont_touch only now
+foreach inst [$block getInsts] {
+  if {[string match eco_spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Gated branches
 # -----------------------------------------------------------------------------
@@ -426,8 +433,10 @@ stage_report 4_cts_pre_repair
 # less area than buffers, so they are freed for this step only. Repair takes
 # the slowest cell for its area, and an HB4 on a ring entry branch added
 # 170 ps at SS where some 20 ps was needed at FF, so only HB1 and HB2 are
-# freed and a large fix takes several of them.
-set hold_margin 5
+# freed and a large fix takes several of them. The margin is the 6 ps that a
+# flat chip top needs plus the 7 ps that run 17 lost between global route and
+# the routed extraction, and what repair leaves under it is mended.
+set hold_margin 13
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use $delay_cells
@@ -437,7 +446,10 @@ pull_hold_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
-mend_hold -placement HB1xp67_ASAP7_75t_L
+pull_hold_cells
+detailed_placement
+estimate_parasitics -placement
+mend_hold -placement HB1xp67_ASAP7_75t_L $hold_margin
 hold_on_port_nets
 set_dont_use $delay_cells
 detailed_placement

@@ -6,13 +6,15 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 source [file join [file dirname [info script]] slew.tcl]
 
-load_built_stage $flow_out/5_2_route.odb {ss ff}
+# TT is timed too, since the hold margin holds at every corner.
+set typical_corner 1
+load_built_stage $flow_out/5_2_route.odb {ss tt ff}
 
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] eco_names.tcl]
 
-read_extracted $report_dir/5_3_eco_before.spef
+read_extracted $report_dir/5_3_eco_before.spef {ss tt ff}
 read_built_sdc
 stage_report 5_3_eco_before
 
@@ -111,14 +113,15 @@ set slew_left [slew_violators]
 puts "Slew: flavour swaps $slew_swaps, pins still over the limit [llength $slew_left]"
 
 # Hold: combinational cells on a path short of hold go to the next slower
-# flavour, one a path and pass from the endpoint back, until the path has 3 ps
-# (sign-off's extraction read up to 0.7 ps apart from the flow's on run 6),
-# as long as every path through the cell keeps 5 ps of setup at SS. A swap
-# that breaks it, or puts a pin over the slew limit, is taken back.
-# The worst hold slack at SS and FF of the paths -to or -through a pin
+# flavour, one a path and pass from the endpoint back, until the path has
+# 7 ps, the 6 ps margin for a flat chip top and 1 ps for sign-off's
+# extraction (up to 0.7 ps apart from the flow's on run 6), as long as every
+# path through the cell keeps 5 ps of setup at SS. A swap that breaks it, or
+# puts a pin over the slew limit, is taken back.
+# The worst hold slack at SS, TT and FF of the paths -to or -through a pin
 proc worst_hold {how pin} {
   set worst 1e9
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set path_end [lindex [find_timing_paths $how $pin -path_delay min -scenes $corner] 0]
     if {$path_end ne ""} {
       set worst [expr {min($worst, [get_property $path_end slack])}]
@@ -214,12 +217,12 @@ proc launch_flavour {pin end_pin} {
   return 0
 }
 
-set hold_target 3.0
+set hold_target 7.0
 set setup_guard 5.0
 set hold_swaps  0
 foreach pass {1 2 3 4 5 6} {
   set ends {}
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
                         -endpoint_path_count 1 -slack_max $hold_target] {
       dict set ends [get_full_name [get_property $path_end endpoint]] $path_end
@@ -304,6 +307,9 @@ foreach inst [$block getInsts] {
   set after  [[$inst getMaster] getName]
   if {$before eq $after} {
     continue
+  }
+  if {[string match eco_spare_* $name]} {
+    utl::error FLW 71 "The ECO changed the spare cell $name."
   }
   if {[regsub {_ASAP7_75t_(SL|L|R)$} $before {}] ne [regsub {_ASAP7_75t_(SL|L|R)$} $after {}]} {
     puts "ECO change left out: $name $before -> $after"

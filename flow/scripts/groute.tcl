@@ -10,10 +10,14 @@ load_built_stage $flow_out/4_2_shift.odb {ss ff}
 
 set block [ord::get_db_block]
 
-# Nets changed by a repair are routed again after legalisation.
-proc route_changes {} {
+# Nets changed by a repair, or by the edit given, are routed again after
+# legalisation.
+proc route_changes {{edit {}}} {
   global congestion
   global_route -start_incremental
+  if {$edit ne ""} {
+    uplevel #0 $edit
+  }
   detailed_placement
   file delete -force $congestion
   global_route -end_incremental -congestion_report_file $congestion
@@ -78,22 +82,31 @@ stage_report 5_1_grt_pre_repair
 repair_design -slew_margin 10 -cap_margin 10
 route_changes
 
-# The delay cells serve hold repair only, as in the tree stage.
-set hold_margin 5
+# The delay cells serve hold repair only, with the margin of the tree stage.
+# The router keeps the old route of a net whose pins move outside an
+# incremental window: in a trial a pulled hold buffer still read the 13.6 fF
+# of its old 100 um route, which hides both the hold that the short wire
+# loses and the setup that it gains. The pulls are therefore routed again in
+# a window of their own.
+proc repair_hold {margin} {
+  hold_off_port_nets
+  foreach pass {1 2} {
+    repair_timing -hold -hold_margin $margin -verbose
+    route_changes pull_hold_cells
+    estimate_parasitics -global_routing
+  }
+  mend_hold -global_routing HB1xp67_ASAP7_75t_L $margin
+  hold_on_port_nets
+  route_changes
+}
+
+set hold_margin 13
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_R}]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use $delay_cells
-hold_off_port_nets
-repair_timing -hold -hold_margin $hold_margin -verbose
-pull_hold_cells
-detailed_placement
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -verbose
-mend_hold -global_routing HB1xp67_ASAP7_75t_L
-hold_on_port_nets
+repair_hold $hold_margin
 set_dont_use $delay_cells
-route_changes
 
 # Setup repair can take back a buffer that repair_design placed, which left a
 # BUFx2 driving 48 fF over 120 um at 323 ps of slew.

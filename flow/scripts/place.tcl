@@ -40,6 +40,12 @@ foreach {pattern port} {TIELO* L TIEHI* H} {
 set density 0.65
 global_placement -timing_driven -routability_driven -density $density
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
 estimate_parasitics -placement
 puts "Setup at SS after global placement: [corner_slack ss max]"
 

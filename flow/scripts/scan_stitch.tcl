@@ -69,8 +69,12 @@ proc clock_source {net} {
 
 set flops     {}
 set domain_of {}
+# Spare flops stay off the chains, whatever their master.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match eco_spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm QN] eq "NULL"} {
     continue
   }
@@ -213,15 +217,6 @@ proc serpentine {units upward} {
   return [lmap entry $keyed {lindex $entry 2}]
 }
 
-# Up the west half of a strip and down the east half, so a chain starts and
-# ends at the south edge where its ports are.
-proc strip_order {units} {
-  set sorted [lsort -real -index 0 $units]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
-                 [serpentine [lrange $sorted $half end] 0]]
-}
-
 proc unit_count {units} {
   set count 0
   foreach unit $units {
@@ -231,56 +226,99 @@ proc unit_count {units} {
 }
 
 # -----------------------------------------------------------------------------
-# Strips
+# Wedges
 # -----------------------------------------------------------------------------
 
+# Every scan pin sits near the middle of the south edge. The flops are cut
+# into 16 wedges of equal count around the pins, and each chain runs out
+# along the west half of its wedge and back along the east half, so that its
+# first and last flops lie beside its pins. Within a half the serpentine
+# takes bands of equal distance from the pins and sweeps each along the arc.
 set scan_inputs {}
+set pin_x 0.0
+set pin_count 0
 foreach port [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> index]} {
     lappend scan_inputs [list $index [um [[$port getBBox] xMin]]]
+  }
+  if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$port getName]]} {
+    set pin_x [expr {$pin_x + [um [[$port getBBox] xMin]]}]
+    incr pin_count
   }
 }
 set chain_count [llength $scan_inputs]
 if {$chain_count != 16} {
   utl::error FLW 43 "Expected 16 scan_in ports, found $chain_count."
 }
+set pin_x [expr {$pin_x / $pin_count}]
+set pin_y [um [[$block getDieArea] yMin]]
 
-set core_units [lsort -real -index 0 [dict get $units clk]]
+# Distance along the arc from the bisector at angle centre, distance from the
+# pins, members, angle
+proc polar {unit {centre 0.0}} {
+  lassign $unit x y members
+  set radius [expr {hypot($x - $::pin_x, $y - $::pin_y)}]
+  set angle  [expr {atan2($y - $::pin_y, $x - $::pin_x)}]
+  return [list [expr {$radius * ($angle - $centre)}] $radius $members $angle]
+}
+
+proc sweep {units upward} {
+  set angles [lmap unit $units {lindex [polar $unit] 3}]
+  set centre [expr {([tcl::mathfunc::min {*}$angles] + [tcl::mathfunc::max {*}$angles]) / 2}]
+  return [serpentine [lmap unit $units {polar $unit $centre}] $upward]
+}
+
+proc outward {units} {
+  return [sweep $units 1]
+}
+
+proc inward {units} {
+  return [sweep $units 0]
+}
+
+# Core flops west first, each with its angle seen from the pins
+set core_units {}
+foreach unit [dict get $units clk] {
+  lappend core_units [list {*}[lrange $unit 0 2] [lindex [polar $unit] 3]]
+}
+set core_units [lsort -real -decreasing -index 3 $core_units]
 set apb_units  [dict get $units pclk]
 set apb_count  [unit_count $apb_units]
 set total      [expr {[unit_count $core_units] + $apb_count}]
 
-# The APB flops join the strip that holds their centre, which then takes
-# correspondingly fewer core flops. Chain lengths differ by at most two.
+# The APB flops open the chain whose wedge holds their centre, which then
+# takes correspondingly fewer core flops. Chain lengths differ by at most two.
 set apb_x [expr {[tcl::mathop::+ {*}[lmap unit $apb_units {lindex $unit 0}]] / max(1, [llength $apb_units])}]
+set apb_y [expr {[tcl::mathop::+ {*}[lmap unit $apb_units {lindex $unit 1}]] / max(1, [llength $apb_units])}]
+set apb_angle [lindex [polar [list $apb_x $apb_y {}]] 3]
 set seen 0
 foreach unit $core_units {
-  if {[lindex $unit 0] >= $apb_x} {
+  if {[lindex $unit 3] <= $apb_angle} {
     break
   }
   incr seen [llength [lindex $unit 2]]
 }
-set apb_strip [expr {min($chain_count - 1, $seen * $chain_count / $total)}]
+set apb_wedge [expr {min($chain_count - 1, $seen * $chain_count / $total)}]
 
-set strips {}
+set wedges {}
 set cursor 0
-for {set strip 0} {$strip < $chain_count} {incr strip} {
-  set goal [expr {($strip + 1) * $total / $chain_count - $strip * $total / $chain_count}]
-  if {$strip == $apb_strip} {
+for {set wedge 0} {$wedge < $chain_count} {incr wedge} {
+  set goal [expr {($wedge + 1) * $total / $chain_count - $wedge * $total / $chain_count}]
+  if {$wedge == $apb_wedge} {
     incr goal -$apb_count
   }
   set members {}
-  while {$cursor < [llength $core_units] && ([unit_count $members] < $goal || $strip == $chain_count - 1)} {
-    lappend members [lindex $core_units $cursor]
+  while {$cursor < [llength $core_units] && ([unit_count $members] < $goal || $wedge == $chain_count - 1)} {
+    lappend members [lrange [lindex $core_units $cursor] 0 2]
     incr cursor
   }
-  lappend strips $members
+  lappend wedges $members
 }
 
-# Chains take the strips from west to east in the order of their scan_in pins.
-set chain_of_strip {}
+# Chains take the wedges from west to east in the order of their scan_in pins.
+set chain_of_wedge {}
 foreach entry [lsort -real -index 1 $scan_inputs] {
-  lappend chain_of_strip [lindex $entry 0]
+  lappend chain_of_wedge [lindex $entry 0]
 }
 
 # -----------------------------------------------------------------------------
@@ -310,24 +348,56 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A link longer than 40 um gets relay buffers evenly along it, so no flop
+# output and no port buffer drives a long wire.
+set relay_span 40.0
+set relays {}
+
+proc relay {chain from_x from_y to_x to_y link} {
+  global relay_span relays port_buffer block
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / $relay_span)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set name "scan_relay_${chain}_[llength $relays]"
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set fraction [expr {double($step) / ($count + 1)}]
+    place_near $buffer [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]
+    [$buffer findITerm A] connect $link
+    set link [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $link
+    lappend relays [list $chain $name]
+  }
+  return $link
+}
+
+proc first_flop {segments} {
+  return [lindex [lindex [lindex [lindex $segments 0] 1] 0] 2 0]
+}
+
 set core_yl [um [[$block getCoreArea] yMin]]
 set lockups {}
 set chains  {}
-foreach strip_units $strips chain $chain_of_strip {
-  set order [strip_order $strip_units]
-
+set pin_links {}
+foreach wedge_units $wedges chain $chain_of_wedge {
   # APB flops first, behind the lockup latch
-  set segments [list [list clk $order]]
-  if {$chain == [lindex $chain_of_strip $apb_strip]} {
-    set segments [list [list pclk [serpentine $apb_units 1]] [list clk $order]]
+  if {$chain == [lindex $chain_of_wedge $apb_wedge]} {
+    set segments [list [list pclk [outward $apb_units]] [list clk [inward $wedge_units]]]
+  } else {
+    set half [expr {[llength $wedge_units] / 2}]
+    set segments [list [list clk [concat [outward [lrange $wedge_units 0 [expr {$half - 1}]]] \
+                                         [inward [lrange $wedge_units $half end]]]]]
   }
 
   set in_port   [$block findBTerm "scan_in\[$chain\]"]
+  set in_x      [um [[$in_port getBBox] xMin]]
   set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
-  place_near $in_buffer [um [[$in_port getBBox] xMin]] $core_yl
+  place_near $in_buffer $in_x $core_yl
   [$in_buffer findITerm A] connect [$in_port getNet]
   set link [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$in_buffer findITerm Y] connect $link
+  lassign [centre [first_flop $segments]] x1 y1
+  set link [relay $chain $in_x $core_yl $x1 $y1 $link]
+  dict set pin_links $chain in [expr {abs($x1 - $in_x) + abs($y1 - $core_yl)}]
 
   set previous_domain ""
   set previous_flop   NULL
@@ -365,6 +435,11 @@ foreach strip_units $strips chain $chain_of_strip {
   }
   set out_buffer [$driver getInst]
   set net [[$out_buffer findITerm A] getNet]
+  set out_x [um [[$out_port getBBox] xMin]]
+  place_near $out_buffer $out_x $core_yl
+  lassign [centre [lindex $members end]] x0 y0
+  set link [relay $chain $x0 $y0 $out_x $core_yl $link]
+  dict set pin_links $chain out [expr {abs($out_x - $x0) + abs($core_yl - $y0)}]
   hang_input $out_buffer A $link
   while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set inst [[driver_of $net] getInst]
@@ -471,7 +546,8 @@ check_placement -verbose
 
 set lengths {}
 set report [open $report_dir/3_5_scan.rpt w]
-puts $report [format "%-6s %-14s %-14s %7s %8s %9s" chain "scan in" "scan out" flops lockups "wire um"]
+puts $report [format "%-6s %-14s %-14s %7s %8s %9s %8s %8s %7s" chain "scan in" "scan out" flops lockups "wire um" \
+  "in um" "out um" relays]
 dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
   set wire 0.0
   foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
@@ -480,8 +556,9 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
     set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
   set latches [llength [lsearch -all -index 0 $lockups $chain]]
-  puts $report [format "%-6d %-14s %-14s %7d %8d %9.1f" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
-    [llength $members] $latches $wire]
+  puts $report [format "%-6d %-14s %-14s %7d %8d %9.1f %8.1f %8.1f %7d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+    [llength $members] $latches $wire [dict get $pin_links $chain in] [dict get $pin_links $chain out] \
+    [llength [lsearch -all -index 0 $relays $chain]]]
   lappend lengths [llength $members]
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -489,6 +566,10 @@ set longest  [tcl::mathfunc::max {*}$lengths]
 puts $report ""
 puts $report [format "Scan flops       %6d (%d on pclk)" [llength $flops] $apb_count]
 puts $report [format "Enable buffers   %6d in %d levels" $enable_buffers $level]
+puts $report [format "Pin links        %.1f um longest to a first flop, %.1f um longest from a last flop" \
+  [tcl::mathfunc::max {*}[lmap {chain ends} $pin_links {dict get $ends in}]] \
+  [tcl::mathfunc::max {*}[lmap {chain ends} $pin_links {dict get $ends out}]]]
+puts $report [format "Relay buffers    %6d" [llength $relays]]
 puts $report [format "Chain lengths    %6d to %d, spread %.2f %%" $shortest $longest \
   [expr {100.0 * ($longest - $shortest) / $shortest}]]
 foreach lockup $lockups {

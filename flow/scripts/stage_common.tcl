@@ -35,6 +35,9 @@ proc stage_report {stage} {
     "Setup at SS  [corner_slack ss max]" \
     "Hold at SS   [corner_slack ss min]" \
     "Hold at FF   [corner_slack ff min]"]
+  if {[info exists ::typical_corner]} {
+    lappend summary "Hold at TT   [corner_slack tt min]"
+  }
   puts "$stage\n[join $summary "\n"]"
 
   set file $report_dir/$stage.rpt
@@ -48,15 +51,18 @@ proc stage_report {stage} {
   report_design_area >> $file
 }
 
-# Hold repair would put its delay on a ring input's port net, ahead of the
-# port buffer, where it also delays the slot decode behind the buffer. The
-# port nets are held while repair_timing runs, and the registers that still
-# miss hold get a delay cell straight ahead of their own pin, as long as the
-# pin keeps 60 ps of setup slack.
-proc ring_input_nets {} {
+# Hold repair would put its delay on an input's port net, ahead of the port
+# buffer, where it also delays every other branch behind the buffer: a ring
+# input's slot decode, or a tile input's path to a clock gate enable (a trial
+# before run 18 read +1.8 ps at global route). The port nets are held while
+# repair_timing runs, so the delay goes behind the buffer to the loads that
+# miss hold, and the registers that still miss hold get a delay cell
+# straight ahead of their own pin, as long as the pin keeps 60 ps of setup
+# slack.
+proc input_port_nets {} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match ring_c*_in_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk} && [$bterm getNet] ne "NULL"} {
       lappend names [[$bterm getNet] getName]
     }
   }
@@ -64,51 +70,62 @@ proc ring_input_nets {} {
 }
 
 proc hold_off_port_nets {} {
-  set_dont_touch [get_nets [ring_input_nets]]
+  set_dont_touch [get_nets [input_port_nets]]
 }
 
 proc hold_on_port_nets {} {
-  unset_dont_touch [get_nets [ring_input_nets]]
+  unset_dont_touch [get_nets [input_port_nets]]
 }
 
 # Repair places a delay cell beside the driver, so on a ring entry branch it
 # drove the whole wire to a register 50 um away and added 172 ps at SS where
-# 20 ps was needed. Each delay cell with one load is moved onto that load,
-# and the port buffer drives the wire instead.
+# 20 ps was needed. Each delay cell or hold buffer with one load is moved
+# onto that load, and the port buffer drives the wire instead. Passes repeat
+# until nothing moves, since a cell that drives another one follows it.
 proc pull_hold_cells {} {
   set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match HB* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lappend loads [$term getInst]
+  foreach pass {1 2 3 4 5} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads [$term getInst]
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $loads 0] getMaster] isBlock]} {
+        continue
+      }
+      set target [[lindex $loads 0] getLocation]
+      if {[$inst getLocation] ne $target} {
+        $inst setLocation {*}$target
+        incr changed
       }
     }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || [[[lindex $loads 0] getMaster] isBlock]} {
-      continue
+    incr moved $changed
+    if {$changed == 0} {
+      break
     }
-    $inst setLocation {*}[[lindex $loads 0] getLocation]
-    incr moved
   }
   puts "Delay cells moved onto their load: $moved"
   return $moved
 }
 
-proc mend_hold {parasitics cell} {
+proc mend_hold {parasitics cell target} {
   set prefix hold_mend[string map {- _} $parasitics]
   set count 0
   foreach pass {1 2 3 4} {
     set pins {}
     foreach corner {ss ff} {
       foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $target] {
         dict set pins [get_full_name [$path_end pin]] 1
       }
     }
@@ -148,12 +165,12 @@ proc read_built_sdc {} {
   read_sdc $::env(SDC_FILE)
 }
 
-proc read_extracted {spef} {
+proc read_extracted {spef {corners {ss ff}}} {
   global platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner {ss ff} {
+  foreach corner $corners {
     read_spef -corner $corner $spef
   }
 }

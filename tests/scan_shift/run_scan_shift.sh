@@ -59,8 +59,9 @@ done
 lengths=$work/lengths.txt
 awk '{count[$1]++} END {for (chain = 0; chain < 16; chain++) print count[chain] + 0}' "$chain_list" > "$lengths"
 
-# Every scan flop of the netlist must be in a chain.
-flops=$(grep -cE '^\s*SDFH' "$netlist" || true)
+# Every scan flop of the netlist must be in a chain. Spare flops are skipped
+# by name, whatever their master.
+flops=$(awk '$1 ~ /^SDFH/ && $2 !~ /^\\?eco_spare_/ {count++} END {print count + 0}' "$netlist")
 listed=$(awk '{total += $1} END {print total}' "$lengths")
 [[ $flops -eq $listed ]] || fail "$flops scan flops in the netlist, $listed in chains"
 
