@@ -414,7 +414,7 @@ Each view is made as follows.
   extracted with the seven-layer rules. The session reads the functional
   constraints without their driving cell, because the writer would otherwise
   add that cell's delay to every arc, so the chip supplies its own drive.
-  Clocks are propagated and the constraints' OCV derates are in every arc.
+  Clocks are propagated. The arcs carry no OCV derate (section 9.1).
   The macros have a typical view only, so every figure on a path through
   them is an estimate.
 * Both netlists are written from the final database. The power netlist keeps
@@ -424,6 +424,38 @@ Each view is made as follows.
 * Each SDC is the mode's constraints as read on the final database and its
   parasitics, in a session of its own, with the port delays resolved against
   the mean clock arrival at SS, TT and FF.
+
+9.1 OCV derates in the Liberty models
+-------------------------------------
+
+The Liberty models carry no OCV derate. ``write_timing_model`` leaves the
+constraints' ``set_timing_derate`` settings out of every arc, although the
+session that writes the models reads them. A top that times the block from
+its models must therefore derate the block's cell with the same 5% as its own
+cells (0.95 early, 1.05 late) and must not exclude it from its derates, so
+the block is derated exactly once. The register files' 10% is not in the
+models either, and an arc through a register file carries the top's 5% only.
+The abutment timing of section 4.3 derates the models in this way.
+
+The SS model was written twice from the final database and parasitics of
+run 17, once under the functional constraints and once with their six
+``set_timing_derate`` lines removed. The two models are identical apart from
+the name of the constraints file in their header, and below the header the
+first equals the committed SS model. The arc from ``clk`` to
+``ring_cw_out_dat[0]`` at a load of 1.44 fF is listed below beside the same
+path in a timing session on that database and parasitics.
+
+=========================================  =========  =========
+Arc at SS, 1.44 fF (run 17)                Rise (ps)  Fall (ps)
+=========================================  =========  =========
+model written with the derates                 559.2      572.2
+model written without the derates              559.2      572.2
+timing session without derates                 555.9      569.3
+timing session with the derates                583.7      597.7
+=========================================  =========  =========
+
+The model arc lies within 3.3 ps of the path without derates and 24.5 to
+25.5 ps below the derated path.
 
 ================
 10. Not checked

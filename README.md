@@ -16,9 +16,9 @@ layers (M1 to M7) at 1.1 GHz.
 The table gives each target of the specification against the measured
 result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 17
 is the latest full run (`runs/10_run17.rst`), built by `make signoff` from a
-clean checkout of commit `1f4b418` into an empty build folder. Release 1.2 is
-tagged `v1.2` (records and views of run 17). Release 1.1 (`v1.1`) holds run
-15 and release 1.0 (`v1.0`) run 13.
+clean checkout of commit `1f4b418` into an empty build folder. Release 1.2
+holds the records and views of run 17, and every release is named by its
+commit under Releases below.
 
 The design is **signed off**. `make signoff` of run 17 on commit `99918c8`
 ends in **SIGNOFF PASS** with 30 checks passed (frozen, antenna, levels and
@@ -67,6 +67,26 @@ the layer check of the GDS, the scan shift simulation, the SLVT share,
 utilization, chain lengths and feed-point spacing (`tests/layout_figures.tcl`),
 clock skew and insertion delay (`tests/clock_report.tcl`), and the four-state
 reset check. Each has a negative case that must fail.
+
+## Releases
+
+Tags do not travel with the main branch, so a release is named by the commit
+that holds its records and views. The releases are listed below with the run
+that built each and the verdict of its sign-off.
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | `1dc667f` | run 13 (`runs/08_release.rst`) | SIGNOFF OPEN, 29 passed, shift hold at the scan inputs open |
+| 1.1 | `4c137f1` | run 15 (`runs/09_run15.rst`) | SIGNOFF OPEN, 29 passed, slew at FF open |
+| 1.2 | `f4bdb62` | run 17 (`runs/10_run17.rst`) | SIGNOFF PASS, 30 passed |
+| 1.3 | pending | pending | pending |
+
+`make release-sums` writes the md5 of the final DEF, database and netlist, of
+the GDS with its dates zeroed and of the technology LEF, with the tool
+versions, to `build/flow/release_sums.txt`. A rebuild into another empty
+folder is compared with `scripts/release_sums.py compare`, which marks every
+line SAME or DIFFERS. `make release-sums-negative` shows that a changed GDS
+byte is caught and changed GDS dates are not.
 
 ## Layout of the repository
 
