@@ -376,18 +376,22 @@ result [expr {$top_setting in $routing && $top_setting ne "" &&
 # Scan
 # -----------------------------------------------------------------------------
 
+# Spare flops are plain by design and skipped by name.
 set plain 0
 set scan {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master]} {
+  if {[string match eco_spare_* [$inst getName]]} {
+    incr spares [regexp {^S?DFF} $master]
+  } elseif {[regexp {^DFF} $master]} {
     incr plain
   } elseif {[regexp {^SDF} $master]} {
     lappend scan $inst
   }
 }
 result [expr {$plain == 0 && [llength $scan] > 0}] "every flop a scan flop" \
-  "[llength $scan] scan flops, $plain plain"
+  "[llength $scan] scan flops, $plain plain, $spares spare flops skipped"
 
 # Chains are stitched once the scan_in ports drive anything. They are then
 # traced from scan_in to scan_out through buffers, inverters and lockup
