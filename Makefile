@@ -188,7 +188,8 @@ SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
 OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report hold-report chain-links \
                  layout-figures layout-figures-negative spare-check spare-check-negative \
-                 abutment-check abutment-check-negative abutment-timing abutment-timing-negative check-own
+                 abutment-check abutment-check-negative abutment-timing abutment-timing-negative \
+                 release-sums release-sums-negative check-own
 STEP_MAKE      = $(MAKE) --no-print-directory
 
 # $(1) step, $(2) command. The output goes to the terminal and to the step's
@@ -221,6 +222,8 @@ signoff:
 	$(call own_step,abutment-check-negative)
 	$(call own_step,abutment-timing)
 	$(call own_step,abutment-timing-negative)
+	$(call own_step,release-sums)
+	$(call own_step,release-sums-negative)
 	$(call own_step,check-own)
 	@failed=0; \
 	for step in signoff $(OWN_CHECKS); do \
