@@ -31,9 +31,13 @@ foreach inst [$block getInsts] {
 }
 set wanted  [expr {int(0.40 * ($slvt + [llength $cells])) - $slvt}]
 set swapped 0
+# The spares are dont_touch and keep their masters.
 foreach inst $cells {
   if {$swapped >= $wanted} {
     break
+  }
+  if {[$inst isDoNotTouch]} {
+    continue
   }
   set twin [$db findMaster [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
   if {$twin ne "NULL" && [$inst swapMaster $twin]} {
