@@ -13,7 +13,9 @@ gave ten findings, numbered 1 to 10 below. A second review of the plan found
 two cases in the hold rules, numbered R1 and R2. Cases T1 to T4 were found
 while the rules were settled for the RTL, by the same kind of analysis. Every
 fix is now part of Ring Stop Specification, and any later change to the
-architecture is reviewed the same way.
+architecture is reviewed the same way. The plan of release 1.3 was reviewed
+against the flow and its checks, and its five findings, S1 to S5, are listed
+in section 4.
 
 Severity is serious when the case breaks function, progress or sign-off,
 and minor when it is a wrong figure or a layout detail without functional
@@ -195,3 +197,70 @@ The planted faults show that the model checks catch cases R1, R2, 5, T1 and
 T2. Case R1 needs a source with two starved flits in flight, so it is covered
 by the class pipeline model alone. Each counterexample that a protocol model
 finds becomes a testbench run.
+
+====================================
+4. Review of the release 1.3 plan
+====================================
+
+The plan of release 1.3 (spare cells, a hold margin for flat timing at the
+chip top, and chain ends at their pins) was reviewed once against the flow,
+checks and records of run 17. The review gave five findings, S1 to S5, which
+are listed below with their fix and the run that covers each.
+
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| No. | Failing case                                 | Severity | Fix                                      | Covered by                   |
++=====+==============================================+==========+==========================================+==============================+
+| S1  | Scan stitching takes every cell with SI and  | serious  | Spare flops are plain flops              | scan shift test, chain       |
+|     | QN pins as a scan flop, so a spare SDFHx1    |          | (DFFHQNx1). Stitching, the chain         | figures and floorplan check  |
+|     | with tied pins stops the stage. Left off the |          | figures, the shift test and the          | of run 18, spare check       |
+|     | chains, it fails the check that every scan   |          | floorplan check skip the ``eco_spare_``  |                              |
+|     | flop is on a chain and the shift test's flop |          | prefix by name.                          |                              |
+|     | count.                                       |          |                                          |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| S2  | Run 17 lost 5 to 7 ps of hold from global    | serious  | Hold is repaired to 13 ps at the tree    | goal on ``hold_slack_ns`` in |
+|     | route to the routed extraction. The ECO's    |          | and at global route, and the mend acts   | the sign-off of run 18       |
+|     | threshold swaps cannot slow the worst FF     |          | below that target. The ECO aims at 7 ps  |                              |
+|     | path, a single RVT port buffer. Hold repair  |          | and times SS, TT and FF.                 |                              |
+|     | acts only below 0 ps, and no flow stage      |          |                                          |                              |
+|     | times TT, so a 6 ps goal fails.              |          |                                          |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| S3  | The pclk flops of the APB chain lie about    | minor    | That chain keeps its pclk segment and    | scan shift test and shift    |
+|     | 75 um west of its scan_in pin. Ending near   |          | lockup latch in shift order, and only    | timing of run 18             |
+|     | scan_out would need a clk, pclk, clk order   |          | its ends follow the rule. Its long       |                              |
+|     | and a second lockup latch, which the         |          | scan_in link has relay buffers.          |                              |
+|     | stitching names only once per chain.         |          |                                          |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| S4  | A metal-only fix starts from a rebuilt final | serious  | The release record holds checksums of    | rebuild comparison in the    |
+|     | database, since none is committed. Run 17    |          | the final DEF, database, netlist and a   | release record               |
+|     | matched run 16 only up to global route. If   |          | GDS with its dates zeroed, with the tool |                              |
+|     | one hold cell lands elsewhere, the fix's     |          | versions, and a rebuild into another     |                              |
+|     | base layers differ from the masks, and the   |          | empty folder is compared with them.      |                              |
+|     | frozen check cannot see it. Tags do not      |          | Releases are named by commit in the      |                              |
+|     | travel with the main branch.                 |          | README.                                  |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| S5  | Five later stages run detailed placement     | serious  | Every spare is LOCKED when it is         | spare check of run 18, with  |
+|     | among thousands of new hold cells and may    |          | created.                                 | its negative case            |
+|     | move any PLACED cell. Spare flops don't even |          |                                          |                              |
+|     | get dont_touch.                              |          |                                          |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+The results of run 18 for each finding are listed below.
+
+=====  ========================================================================
+No.    Result in run 18
+=====  ========================================================================
+S1     The 76 spare flops are off the chains, which hold 688 to 689 of the
+       11,014 scan flops. The shift test passes through every chain in 945
+       cycles, its cut chain fails, and the floorplan check skips the spare
+       flops.
+S2     The goal passes. Sign-off hold is +13.4, +14.2 and +7.4 ps at SS, TT and
+       FF in func, and +7.1 ps at FF in shift. Setup at SS keeps +2.4 ps.
+S3     The APB chain starts with its pclk flops, then the lockup latch. Its
+       scan_in link is 108.1 um with two relays. The shift test passes, and
+       shift timing keeps +161.6 ps of setup and +7.1 ps of hold.
+S4     The checksums are recorded (Run 18 record, section 8). The rebuild into
+       a second empty folder was not run, so this finding is still open.
+S5     The spare check passes on the final database: all 494 spares are where
+       the plan put them, LOCKED and dont_touch. Each of its three bad copies
+       fails.
+=====  ========================================================================

@@ -12,10 +12,10 @@ to its east edge and back, and connects to its tile, an APB master, the
 clocks, the resets and the scan chains on its south edge. Neighbouring stops
 abut west edge to east edge, so their ring ports meet without wiring.
 
-Every figure in this document comes from run 17, the latest full run of the
-flow. The block is signed off. The recorded sign-off of run 17 ends in
-SIGNOFF PASS with 29 checks passed, and the final rerun of its sign-off with
-30, the record check included. The frozen, antenna, levels and faults checks
+Every figure in this document comes from run 18, the latest full run of the
+flow, unless it names another run. The block is signed off. The recorded
+sign-off of run 18 ends in SIGNOFF PASS with 29 checks passed, and the final
+rerun of its sign-off with 30, the record check included. The frozen, antenna, levels and faults checks
 do not apply to this block.
 
 The function, registers and port behaviour are given in Ring Stop
@@ -64,7 +64,7 @@ abutment only.
 ------------------------
 
 Every pin is a rectangle 0.2 um deep from the die edge, as wide as its
-layer's minimum width. The pins of run 17 are listed below. The pin section
+layer's minimum width. The pins of run 18 are listed below. The pin section
 of its final DEF and its abstract match those of run 15, so every pin is where
 it was.
 
@@ -72,13 +72,13 @@ it was.
 Edge        Layer  Width (nm)  Pitch (nm)   Range (um)
 ==========  =====  ==========  ===========  ==========================
 west, east  M4             24           96  2.508 to 59.052 from south
-west, east  M6             32          128  2.508 to 59.052 from south
+west, east  M6             32          128  2.512 to 58.960 from south
 south       M5             24  144 or more  3.564 to 196.620 from west
 ==========  =====  ==========  ===========  ==========================
 
 The ring pins use every other M4 track and every other M6 track, taken
 together in order of height, so neighbouring pins alternate between the layers
-without a fixed pattern and the strip holds 18.2 pins per um. In run 17, 590 of
+without a fixed pattern and the strip holds 18.2 pins per um. In run 18, 590 of
 the 1,032 pins on each ring edge are on M4 and 442 on M6, at the same heights
 on the west and east edges. The south pins are spread evenly over the M5
 tracks that clear the supply straps, at least two tracks apart, from the
@@ -94,7 +94,7 @@ centre out to 3 um from each corner.
 The ring pins are ordered from the top of the strip down by class, and in
 each class from bit 0. The two directions alternate bit by bit, with the
 clockwise pin of each bit above the counterclockwise one. The classes take
-the heights listed below in run 17, which are the same on both edges.
+the heights listed below in run 18, which are the same on both edges.
 
 =====  ====  ==========================  ==========================  ====================  ====  ====
 Class  Pins  First (west, east)          Last (west, east)           Height (um)           M4    M6
@@ -118,9 +118,9 @@ every pin are in the abstract.
 3.2 South edge
 --------------
 
-``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 17. The
+``clk`` sits on the M5 track nearest the centre, at 99.900 um in run 18. The
 other south pins are placed from the centre outwards in the order listed
-below with their places in run 17,
+below with their places in run 18,
 the eject ports under the receive macros to the west and the inject ports
 under the inject macros to the east. Within a group the bits of each bus run
 from bit 0 outwards, and the buses follow the order of their names (flit,
@@ -156,20 +156,20 @@ and ``apb_pwrite``.
 ---------------
 
 The block has two clock ports, asynchronous to each other in the functional
-mode. Their insertion delays in run 17 are listed below, as the mean arrival at
+mode. Their insertion delays in run 18 are listed below, as the mean arrival at
 the registers from the clock pin.
 
 =====  ======  ==============  ========  ========  ========  ======================
 Clock  Pin     Period          SS (ps)   TT (ps)   FF (ps)   Port registers, SS
 =====  ======  ==============  ========  ========  ========  ======================
-clk    south   909 ps, func       318.3     232.0     183.9  within 13.7 ps of mean
-pclk   south   10 ns              143.1     101.9      79.1  within 2.0 ps of mean
+clk    south   909 ps, func       322.0     234.4     185.6  within 13.9 ps of mean
+pclk   south   10 ns              142.1     101.2      78.7  within 1.5 ps of mean
 =====  ======  ==============  ========  ========  ========  ======================
 
-The skew of ``clk`` over all its registers is 36.9 ps in run 17. Both clocks
+The skew of ``clk`` over all its registers is 36.8 ps in run 18. Both clocks
 run at 10 ns in the shift mode. The macros' clock pins are placed on the
-register tree and arrive 56.9 ps ahead of the mean register arrival at SS in
-run 17.
+register tree and arrive 57.4 ps ahead of the mean register arrival at SS in
+run 18.
 
 4.2 Port timing
 ---------------
@@ -188,7 +188,7 @@ every port, shift mode            both            5,973                4,000
 ================================  ======  =============  ===================
 
 A neighbour therefore sees the ring outputs launched at the stop's mean
-register arrival, 318.3 ps after the ``clk`` pin at SS in run 17, and captures
+register arrival, 322.0 ps after the ``clk`` pin at SS in run 18, and captures
 them at its own mean arrival. Both stops are the same block, and with the same
 edge at both ``clk`` pins the insertion delay cancels. Only the difference
 between the two pins counts against the abutment.
@@ -197,31 +197,63 @@ between the two pins counts against the abutment.
 -------------------
 
 The margin across an abutment follows from the worst ring figures of each
-stop's own sign-off. They are listed below for run 17.
+stop's own sign-off. They are listed below for run 18.
 
 =====================================  ============  ==========
-Figure (run 17)                        Corner        Slack (ps)
+Figure (run 18)                        Corner        Slack (ps)
 =====================================  ============  ==========
-worst output, setup (ring output)      SS                  +9.1
-worst ring input, setup                SS                  +5.2
-worst output of all, hold              FF                 +43.3
-worst ring input, hold                 FF                  +2.5
+worst output, setup (ring output)      SS                  +6.0
+worst ring input, setup                SS                  +2.4
+worst output of all, hold              FF                 +39.8
+worst ring input, hold                 FF                  +8.1
 =====================================  ============  ==========
 
-For setup, the sending stop spends at most 310.9 ps from its exit register to
-the pin and the receiving stop at most 314.8 ps from the pin to its entry
-register, 625.7 ps of the 882 ps left after the setup uncertainty. That leaves
-256.3 ps at SS in run 17 for a receiving ``clk`` pin that is earlier than the
-sending one. For hold, the outputs change at least 43.3 ps later than the hold
-check requires and the ring inputs have 2.5 ps to spare. Added before rounding
-(43.26 and 2.45 ps), they leave 45.7 ps at FF in run 17 for a receiving
-``clk`` pin that is later than the sending one. Every abutment carries both
-directions, so the ``clk`` pins of neighbouring stops must arrive within
-45.7 ps of each other at FF, and hold at FF sets the bound. These bounds
-combine worst figures of different paths, so they are conservative. Run 17
-also timed two abutted stops from their Liberty models with one clock at both
-``clk`` pins, and the worst ring path there has 330.3 ps of setup slack at SS
-and 97.8 ps of hold slack at FF.
+For setup, the sending stop spends at most 314.0 ps from its exit register to
+the pin and the receiving stop at most 317.6 ps from the pin to its entry
+register, 631.7 ps of the 882 ps left after the setup uncertainty. That leaves
+250.3 ps at SS in run 18 for a receiving ``clk`` pin that is earlier than the
+sending one. For hold, the outputs change at least 39.8 ps later than the hold
+check requires (at ``scan_out[3]``, the worst of all outputs) and the ring
+inputs have 8.1 ps to spare (``ring_ccw_in_dat[255]``). Together they leave
+47.8 ps at FF in run 18 for a receiving ``clk`` pin that is later than the
+sending one. Every abutment carries both directions, so the ``clk`` pins of
+neighbouring stops must arrive within 47.8 ps of each other at FF, and hold at
+FF sets the bound. These bounds combine worst figures of different paths, so
+they are conservative. Run 18 also timed two abutted stops from their Liberty
+models with one clock at both ``clk`` pins, and the worst ring path there has
+316.0 ps of setup slack at SS and 105.4 ps of hold slack at FF.
+
+4.4 Hold margin
+---------------
+
+The 24 stops are timed flat in the chip, and flat timing of a chip top reads
+hold inside an ASAP7 block 4 to 6 ps worse than the block alone. Every hold
+check of the stop therefore keeps 6 ps at SS, TT and FF in both modes, and
+the sign-off holds that as a goal. The worst hold slack of run 18's sign-off
+is listed below by mode and corner.
+
+======  ========  ========  ========
+Mode    SS (ps)   TT (ps)   FF (ps)
+======  ========  ========  ========
+func       +13.4     +14.2      +7.4
+shift      +13.4     +14.2      +7.1
+======  ========  ========  ========
+
+The flow's own timing of the final database of run 18 (``make hold-report``,
+on the flow's extraction) separates the paths from input ports from those
+that start at a register, macros included, as listed below. It reads the
+shift mode at FF 1.7 ps better than sign-off.
+
+======  ======  ==========  ============  ===============
+Mode    Corner  All (ps)    Ports (ps)    Registers (ps)
+======  ======  ==========  ============  ===============
+func    SS           +11.8         +11.8            +19.7
+func    TT           +13.2         +13.2            +17.9
+func    FF            +7.4          +8.0             +7.4
+shift   SS           +15.1         +15.1            +34.8
+shift   TT           +17.6         +17.6            +19.3
+shift   FF            +8.8         +11.9             +8.8
+======  ======  ==========  ============  ===============
 
 =========
 5. Resets
@@ -273,11 +305,19 @@ mean ``pclk`` arrival.
 ==============
 
 The flow inserts full scan in 16 chains, each from ``scan_in[k]`` to
-``scan_out[k]``. In run 17 the chains hold 688 or 689 flops each, 11,014 in
+``scan_out[k]``. In run 18 the chains hold 688 or 689 flops each, 11,014 in
 all, and one lockup latch (``DLLx1_ASAP7_75t_R``) where the chain that holds
-the APB flops passes from ``pclk`` flops to ``clk`` flops. The macros are not
-in the chains. Run 17 shifted through every chain of the final netlist in 945
-cycles.
+the APB flops passes from ``pclk`` flops to ``clk`` flops. The macros and the
+spare flops are not in the chains. Run 18 shifted through every chain of the
+final netlist in 945 cycles.
+
+All scan pins lie within 7 um of each other near the middle of the south
+edge (section 3.2). Each chain runs out from its pins through one wedge of
+the cell area and back, so its first and last flops lie near its pins. In
+run 18 every ``scan_in`` link is at most 20.9 um of routed wire and every
+``scan_out`` link at most 43.3 um, except the ``scan_in`` link of the chain
+that holds the APB flops. That chain starts with its ``pclk`` flops, about
+75 um away, and its link of 108.1 um has two relay buffers.
 
 The mode pins are set as listed below.
 
@@ -295,14 +335,11 @@ In the shift mode both clocks come from the tester at 100 MHz and in phase,
 and every port has between 0 and 4 ns of input and output delay. The flow's
 shift stage repairs hold on the shift constraints, in which only the scan
 flops' SE pins are held at 1. The clock gates therefore pass their clocks in
-its timing, and in run 17 it repaired the paths from the scan inputs with 23
-hold buffers. Hold in the shift mode passes at every corner in the sign-off
-of run 17, with 6.0 ps to spare at SS, 5.8 ps at TT and 2.5 ps at FF. In the
-func mode the ``scan_out`` ports take the tile ports' budget. The last flop of
-the chain to ``scan_out[15]`` is placed 17.4 um from the west edge and drives
-the output buffer beside the pin over 89 um of wire. The input of that buffer
-has the worst slew of run 17, 317.8 ps at SS, only 2.2 ps under the 320 ps
-limit. All scan pins are on the south edge (section 3.2).
+its timing, and in run 18 it repaired the paths from the scan inputs with 38
+delay cells. Hold in the shift mode keeps the 6 ps margin at every corner in
+the sign-off of run 18 (section 4.4). In the func mode the ``scan_out`` ports
+take the tile ports' budget. All scan pins are on the south edge
+(section 3.2).
 
 ========
 8. Power
@@ -313,7 +350,7 @@ limit. All scan pins are on the south edge (section 3.2).
 
 The supply enters on M7 straps, which are the VDD and VSS pins of the
 abstract. Below them the grid has M5 straps in pairs at the same pitch, M6
-straps, and M1 and M2 rails. The M7 straps of run 17 are listed below.
+straps, and M1 and M2 rails. The M7 straps of run 18 are listed below.
 
 ==============================  ==========================================
 Item                            Value
@@ -329,7 +366,7 @@ length                          1.071 to 98.829 um
 The chip supplies each strap at fixed feed points, placed by the feed-point
 script where an M6 strap of the same net crosses the M7 strap. Their
 coordinates are in ``signoff/ring_stop.power.toml``, which the script
-generates, and are summarized below for run 17.
+generates, and are summarized below for run 18.
 
 ====  ======  ==========  ===============================================
 Net   Points  Per strap   Spacing along the strap
@@ -338,27 +375,27 @@ VDD     304          16   12.6 um below 62 um, 3.15 um over the macro band
 VSS     285          15   12.6 um below 62 um, 3.15 um over the macro band
 ====  ======  ==========  ===============================================
 
-The widest gap between feed points on one strap is 12.6 um in run 17, against
+The widest gap between feed points on one strap is 12.6 um in run 18, against
 the specification's limit of 20 um, and each strap end lies at most 10 um
 from its nearest point.
 
 8.2 Current and IR drop
 -----------------------
 
-Sign-off of run 17 gives 144.9 mW from the activity of the testbench's
+Sign-off of run 18 gives 145.4 mW from the activity of the testbench's
 workload run. Power and IR drop are analysed at TT, whose supply in the kit is
-0.7 V, so each rail carries about 207 mA (144.9 mW / 0.7 V).
+0.7 V, so each rail carries about 208 mA (145.4 mW / 0.7 V).
 The current per feed point is derived below from that figure, with the
-largest current in one grid segment from the IR analysis of run 17.
+largest current in one grid segment from the IR analysis of run 18.
 
 ====  ===========  ===============  ===============  =====================
 Net   Current      Mean per point   Mean per strap   Largest in one segment
 ====  ===========  ===============  ===============  =====================
-VDD   207 mA       0.68 mA          10.9 mA          4.40 mA
-VSS   207 mA       0.73 mA          10.9 mA          4.35 mA
+VDD   208 mA       0.68 mA          10.9 mA          4.40 mA
+VSS   208 mA       0.73 mA          10.9 mA          4.35 mA
 ====  ===========  ===============  ===============  =====================
 
-The static IR drop of run 17, with ideal supplies at the feed points, is
+The static IR drop of run 18, with ideal supplies at the feed points, is
 listed below. Both worst points lie at a request receive macro.
 
 ====  ========  =========  =========  ==========
@@ -370,7 +407,7 @@ VSS       2.08       14.5          3          21
 
 The specification gives the whole 3% of each rail to the block. The drops of
 the chip grid and the block add, so a chip that holds their sum to 3% has,
-with the drops of run 17, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
+with the drops of run 18, 7.2 mV on VDD and 6.5 mV on VSS left for its own grid
 down to the feed points. The macro models carry no power, so each macro is
 taken at 1.5 mW and whatever its Liberty states, and the power, current and IR
 figures are estimates.
@@ -405,7 +442,7 @@ Each view is made as follows.
   final DEF with the kit's cell layouts, on the technology cut to M1 to M7.
   The kit ships no layout for the register files, so they are empty cells of
   their own names. A project check finds no shape on V7 or above in the GDS
-  of run 17.
+  of run 18.
 * The abstract is written from the final database and checked to have one
   pin for every port, pins on M1 to M7 only, and VDD and VSS on M7. The
   obstruction covers the whole outline on every metal.
@@ -458,14 +495,81 @@ The model arc lies within 3.3 ps of the path without derates and 24.5 to
 25.5 ps below the derated path.
 
 ================
-10. Not checked
+10. Spare cells
 ================
 
-The checks below were not made on run 17, or were made only in part.
+The base layers hold 38 groups of spare cells for fixes that change metal
+only. The groups lie on a grid of 8 columns by 6 lines over the core, at a
+pitch of 24.7 by 16.3 um (Ring Stop Specification, section 12.5). Ten grid
+points fall under the macro row. Where the point 5 um below the macro lies
+half a pitch or more from the point below, the group moves there, and
+otherwise it is left out. Each group holds the 13 cells below in two
+neighbouring rows, about 3.5 um wide.
+
+=======================  =====  =====  ==============================================
+Cell                     Group  Total  Pins
+=======================  =====  =====  ==============================================
+INVx2_ASAP7_75t_L            2     76  A tied low, Y open
+BUFx2_ASAP7_75t_L            1     38  A tied low, Y open
+NAND2x1_ASAP7_75t_L          2     76  A and B tied low, Y open
+NOR2x1_ASAP7_75t_L           2     76  A and B tied low, Y open
+AOI21x1_ASAP7_75t_L          1     38  A1, A2 and B tied low, Y open
+OAI21x1_ASAP7_75t_L          1     38  A1, A2 and B tied low, Y open
+XOR2x1_ASAP7_75t_L           1     38  A and B tied low, Y open
+DFFHQNx1_ASAP7_75t_L         2     76  D tied low, CLK on the ``clk`` tree, QN open
+TIELOx1_ASAP7_75t_L          1     38  L drives the group's tie net
+=======================  =====  =====  ==============================================
+
+Every spare is named ``eco_spare_g<column>_<line>_<kind>_<index>``, with
+column 0 in the west and line 0 in the south. The tie cell of a group is
+``eco_spare_g<column>_<line>_tie`` and its net
+``eco_spare_g<column>_<line>_tie_net``. No other name in the design starts
+with ``eco_spare_``. The flow writes the place of every spare to
+``build/flow/reports/3_place_spares.txt`` when it creates them, after global
+placement. They are LOCKED at once, so that no later legalisation moves
+them, and ``dont_touch``, so that no repair, resizing or threshold ECO
+changes them. The spare flops take ``dont_touch`` after the tree is built,
+because the tree builder cannot connect a ``dont_touch`` register.
+
+The spare flops are sinks of the ``clk`` tree like every other register, so
+the tree balances them and a fix that needs a clocked register only wires its
+D and QN pins. The 76 flops add about 0.7% to the registers on the tree, and
+the tree's skew over all its registers is 36.8 ps in run 18 against 36.9 ps
+in run 17 (sign-off ``clocks``). No spare flop is on ``pclk``, so
+a fix in the APB domain must clock a spare flop from a ``pclk`` leaf by a
+metal change to its CLK pin and time it again.
+
+A metal-only fix starts from a rebuild of the release database, checked
+against the release checksums (``make release-sums``, compared with
+``scripts/release_sums.py compare``). It takes the nearest group, cuts the
+inputs it needs from the tie net, wires them and the outputs in metal, and
+leaves the other spares of the group as they are. The spare check then
+reports the used cells as changed, so the fix takes them off the list in
+``3_place_spares.txt`` and keeps the check for the rest.
+
+The figures of run 18 below come from the own spare check on the final
+database, whose every item passed.
+
+=========================================  ===============================
+Figure (run 18)                            Value
+=========================================  ===============================
+groups                                     38
+spare cells                                494, 0.95% of 51,841 placed
+spare cell area                            59.8 um2
+utilization of the core, with spares       56.38% (sign-off)
+utilization of the core, without spares    56.07%
+farthest register from a group             14.78 um
+=========================================  ===============================
+
+================
+11. Not checked
+================
+
+The checks below were not made on run 18, or were made only in part.
 
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
 * DRC ran on 40 of the die's 200 windows, as the sign-off command chooses.
-  Its 65,967 markers in 17 rules that stock blocks break too are not judged.
+  Its 66,371 markers in 17 rules that stock blocks break too are not judged.
 * The macros are black boxes. The GDS holds no layout for them, DRC and LVS
   see only their LEF pins, and the kit has no LVS deck, so LVS traced the
   metal to the cells' pins.
@@ -485,16 +589,20 @@ The checks below were not made on run 17, or were made only in part.
 * No capture mode is timed and no test patterns are generated. Only the
   shift mode is constrained for test.
 * Hold was timed for this block alone. Flat timing of a top that contains
-  the block can read hold inside it a few ps worse than the block alone, 4 to
-  6 ps for ASAP7 by the sign-off command's notes on closing. That is more
-  than the 2.5 ps that run 17 leaves at FF, and no flat top was timed.
-* The figures of run 17 come from one ``make signoff`` from a clean checkout
+  the block can read hold inside it 4 to 6 ps worse than the block alone, by
+  the sign-off command's notes on closing for ASAP7. The block keeps 6 ps at
+  every corner for that (section 4.4, 7.1 ps at FF in run 18), but no flat
+  top was timed.
+* The figures of run 18 come from one ``make signoff`` from a clean checkout
   into an empty build folder. The sign-off inside it read the committed
-  Liberty views and the pending slew row of run 15, so its rebuilt and
-  electrical checks failed on them. The views of run 17 and its
+  Liberty views and ``runs/signoff.csv`` of run 17, so its rebuilt and
+  record checks failed on them. The views of run 18 and its
   ``runs/signoff.csv`` were then committed, and the sign-off and the project's
   own checks were rerun in the same build folder, where no flow stage reran.
   The sign-off figures are those of the recorded sign-off of that build
-  (``signoff run --record``). The rerun gave the same figures, and every own
-  check passed in both runs.
+  (``signoff run --record``). In the first run the negative case of the
+  layout figures stopped on a spare cell (its SLVT swap met a ``dont_touch``
+  spare); it was fixed and passed in the rerun, with every other own check
+  passing in both runs. The rerun ended in SIGNOFF PASS with 30 checks
+  passed and in MAKE SIGNOFF PASS.
 * The hand-off views are not compared with the sign-off figures.

@@ -9,40 +9,41 @@ on data, 14 two-port register-file macros, and an APB3 register block on its
 own clock. It is implemented flat on the ASAP7 PDK reduced to seven metal
 layers (M1 to M7) at 1.1 GHz.
 
-![Routed ring stop of run 17: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
+![Routed ring stop of run 18: macro row, cell area, M7 straps and feed points](runs/pictures/final.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 17
-is the latest full run (`runs/10_run17.rst`), built by `make signoff` from a
-clean checkout of commit `1f4b418` into an empty build folder. Release 1.2
-holds the records and views of run 17, and every release is named by its
+result and the run that gave it. Runs are recorded in `runs/runs.rst`; run 18
+is the latest full run (`runs/11_run18.rst`), built by `make signoff` from a
+clean checkout of commit `db123f6` into an empty build folder. Release 1.3
+holds the records and views of run 18, and every release is named by its
 commit under Releases below.
 
-The design is **signed off**. `make signoff` of run 17 on commit `99918c8`
+The design is **signed off**. `make signoff` of run 18 on commit `170c172`
 ends in **SIGNOFF PASS** with 30 checks passed (frozen, antenna, levels and
 faults are not applicable) and in MAKE SIGNOFF PASS with every own check and
 its negative case passed. Nothing is pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | run 17, bench `test=workload` |
-| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | run 17, bench `test=workload` |
-| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +5.2 ps func; shift +158.8 ps (sign-off, extracted) | run 17, `99918c8` |
-| Hold at SS, TT and FF | slack >= 0 | +6.0, +5.8 and +2.5 ps in func and in shift (sign-off, extracted) | run 17, `99918c8` |
-| Ring ports inside the stop | 320 ps (562 ps port delays) | in the func setup figure above | run 17, `99918c8` |
-| Slew | at most 320 ps | 317.8 ps at SS, 259.7 ps at FF (sign-off `electrical` passes) | run 17, `99918c8` |
-| Clock | port registers near the mean arrival | skew 36.9 ps, port skew 17.3 ps (sign-off `clocks` passes) | run 17, `99918c8` |
-| Size | about 47,000 cells | 40,626 synthesized, 49,489 placed with taps, tree and repair | run 17, `99918c8` |
-| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 55.4% of the 197.64 x 97.74 um core | run 17, `99918c8` |
-| SLVT share | at most 28% of cells | 1.82% of the final cells, 901 of 49,489 (own script) | run 17, `99918c8` |
-| Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 17, `99918c8` |
-| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 144.9 mW, M7 feed points | run 17, `99918c8` |
-| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 17, `99918c8` |
-| Scan | 16 chains within 10% | 16 chains of 688 to 689 flops, one lockup latch; shift simulated through every chain on the final netlist in 945 cycles | run 17, `99918c8` |
-| Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 17, `99918c8` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | run 17, `99918c8` |
+| Throughput per class | 1 flit sunk and 1 injected per cycle | 1.000 (`FIGURE flits_per_cycle`) | run 18, bench `test=workload` |
+| Ring pass-through | at most 3 cycles pin to pin | 2 (`FIGURE pass_cycles`) | run 18, bench `test=workload` |
+| Setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +2.4 ps func; shift +161.6 ps (sign-off, extracted) | run 18, `170c172` |
+| Hold at SS, TT and FF, both modes | slack >= 6 ps, the margin for flat timing at the chip top | func +13.4, +14.2 and +7.4 ps; shift +13.4, +14.2 and +7.1 ps (sign-off goal on `hold_slack_ns` passes) | run 18, `170c172` |
+| Ring ports inside the stop | 320 ps (562 ps port delays) | in the func setup figure above | run 18, `170c172` |
+| Slew | at most 320 ps | 287.0 ps at SS, 259.7 ps at FF (sign-off `electrical` passes) | run 18, `170c172` |
+| Clock | port registers near the mean arrival | skew 36.8 ps, port skew 13.9 ps (sign-off `clocks` passes) | run 18, `170c172` |
+| Size | about 47,000 cells | 40,626 synthesized; 51,841 placed (sign-off count, taps and fill left out) with the tree, repair and 494 spares, 51,347 without the spares | run 18, `170c172` |
+| Outline and utilization | 2:1, 56% at RTL freeze | 199.80 x 99.90 um, 56.4% of the 197.64 x 97.74 um core (56.1% without the spares) | run 18, `170c172` |
+| SLVT share | at most 28% of cells | 1.72% of the final cells, 890 of 51,841 (own script) | run 18, `170c172` |
+| Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 18, `170c172` |
+| Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 145.4 mW, M7 feed points | run 18, `170c172` |
+| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 18, `170c172` |
+| Scan | 16 chains within 10%, ends at their pins | 16 chains of 688 to 689 flops, one lockup latch; routed pin links at most 20.9 um in and 43.3 um out, 108.1 um into the APB chain through two relays; shift simulated through every chain on the final netlist in 945 cycles | run 18, `170c172` |
+| Spare cells | about 1% of the cells, every register within about 15 um of a group | 494 cells in 38 groups (0.95%), every register within 14.8 um; own spare check passes | run 18, `170c172` |
+| Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 18, `170c172` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | run 18, `170c172` |
 
 ## Status
 
@@ -50,36 +51,42 @@ The RTL is frozen and the outline fixed. The flow runs from the RTL to a
 seven-layer GDS, and `make signoff` runs the whole sign-off in both modes,
 builds the hand-off views (`make handoff`) and runs the project's own checks.
 Run 13 closed the functional timing, run 15 the shift-mode hold at the scan
-inputs and run 17 the slew limit. The flow holds every driver to 64 loads in
-placement, the tree stage and global route, which removed the 102-load net
-whose far pins were over the limit in run 15 (`runs/09_run15.rst`, section 5;
-`runs/10_run17.rst`, section 2). `runs/signoff.csv` holds the figures of run
-17, written by `signoff run --record`.
+inputs, run 17 the slew limit, and run 18 added the spare cells, the 6 ps hold
+margin for flat timing at the chip top and chain ends at their pins
+(`runs/11_run18.rst`). `runs/signoff.csv` holds the figures of run 18,
+written by `signoff run --record`.
 
-Thin margins of run 17: the worst slew has 2.2 ps to spare at SS, on the
-89 um net from the last flop of chain 15 to the `scan_out[15]` buffer, and
-hold at FF has 2.5 ps on a ring input, where flat timing of a top can read a
-block's hold a few ps worse than the block alone (`doc/integration.rst`,
-section 10).
+Thin margin of run 18: setup at SS has 2.4 ps on `ring_cw_in_snp[2]` to
+`u_snp.cw.slot_own_mark`, the same decode path as in run 17 (5.2 ps there),
+whose port buffer drives the wire to both the entry register and the decode.
+The hold repair to 13 ps cost part of that margin. The release has not yet
+been rebuilt into a second empty folder to compare its checksums
+(`runs/11_run18.rst`, section 8).
 
 Own checks stand beside the sign-off command for what it does not measure:
 the layer check of the GDS, the scan shift simulation, the SLVT share,
 utilization, chain lengths and feed-point spacing (`tests/layout_figures.tcl`),
-clock skew and insertion delay (`tests/clock_report.tcl`), and the four-state
-reset check. Each has a negative case that must fail.
+clock skew and insertion delay (`tests/clock_report.tcl`), the spare cells
+against their placement plan (`tests/spare_check.tcl`), the release checksums
+(`scripts/release_sums.py`), and the four-state reset check. Each has a
+negative case that must fail. The hold report by corner with the port paths
+apart (`tests/hold_report.tcl`) and the routed wire from the scan pins to the
+chain ends (`tests/chain_links.py`) are reports without a bar.
 
 ## Releases
 
 Tags do not travel with the main branch, so a release is named by the commit
-that holds its records and views. The releases are listed below with the run
-that built each and the verdict of its sign-off.
+that holds its views. The releases are listed below with the run that built
+each and the verdict of its sign-off. Release 1.3 is the commit on which the
+final `make signoff` of run 18 ran; its run record and documents followed in
+the next commits, which change no build input.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `1dc667f` | run 13 (`runs/08_release.rst`) | SIGNOFF OPEN, 29 passed, shift hold at the scan inputs open |
 | 1.1 | `4c137f1` | run 15 (`runs/09_run15.rst`) | SIGNOFF OPEN, 29 passed, slew at FF open |
 | 1.2 | `f4bdb62` | run 17 (`runs/10_run17.rst`) | SIGNOFF PASS, 30 passed |
-| 1.3 | pending | pending | pending |
+| 1.3 | `170c172` | run 18 (`runs/11_run18.rst`) | SIGNOFF PASS, 30 passed; MAKE SIGNOFF PASS |
 
 `make release-sums` writes the md5 of the final DEF, database and netlist, of
 the GDS with its dates zeroed and of the technology LEF, with the tool
@@ -96,11 +103,11 @@ byte is caught and changed GDS dates are not.
 | `tb/` | self-checking testbench, reference model, macro simulation models |
 | `model/` | Murphi models of the ring protocol and the class pipeline (`make model`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `scripts/` | derivation of the seven-layer platform from the installed kit |
+| `scripts/` | derivation of the seven-layer platform from the installed kit, release checksums |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
-| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, clock report, abutment) |
-| `handoff/` | abstract LEF and Liberty models of run 17, rebuilt by `make handoff` |
+| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, spare check, clock and hold reports, chain links, abutment) |
+| `handoff/` | abstract LEF and Liberty models of run 18, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
 
