@@ -134,6 +134,20 @@ clock-report: $(PNR_OUT)/6_final.odb
 	env $(PNR_ENV) CHECK_DB=$(PNR_OUT)/6_final.odb $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) \
 	  tests/clock_report.tcl
 
+# A study of one setup path at global route and after extraction. It builds
+# nothing: it reads the databases already in PNR_OUT.
+TRACE_FROM ?= ring_cw_in_snp[2]
+TRACE_TO   ?= u_snp.cw.slot_own_mark$$_SDFF_PP0_/D
+
+.PHONY: path-trace
+
+path-trace:
+	for stage in grt final; do \
+	  env $(PNR_ENV) TRACE_STAGE=$$stage TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(TRACE_TO)' \
+	    $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) $(PNR_SCRIPTS)/path_trace.tcl \
+	    > $(PNR_LOGS)/path_trace_$$stage.log 2>&1 || { tail -20 $(PNR_LOGS)/path_trace_$$stage.log; exit 1; }; \
+	done
+
 # -----------------------------------------------------------------------------
 # Layer capacitance
 # -----------------------------------------------------------------------------

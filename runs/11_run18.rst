@@ -309,15 +309,65 @@ once do not fit the machine's 47 GB, so the rebuild needs a second run of
 3.3 hours on its own. Up to global route, the trial builds in three other
 folders gave the same databases as run 18 (section 3).
 
-9. Open, and noticed on the way
-===============================
+9. Setup margin at SS
+=====================
+
+The thinnest setup path of run 18 runs from ``ring_cw_in_snp[2]`` to
+``u_snp.cw.slot_own_mark``, as in run 17. ``make path-trace``
+(``flow/scripts/path_trace.tcl``) was run on the databases of run 18 and of
+run 17. It times that path at SS twice, one corner a session: on
+``5_1_grt.odb`` routed again by the global router with the stage's layer
+adjustments, and on ``6_final.odb`` with the flow's extraction
+``6_final.spef``. The figures below are read from its four reports (ps).
+The slack is the clock term plus 909 less 27 of uncertainty, the setup
+time, the 562 ps input budget, the port and the path.
+
+=============================================  ==========  ============  ==========  ============
+Item                                           Run 17 GR   Run 17 final  Run 18 GR   Run 18 final
+=============================================  ==========  ============  ==========  ============
+port buffer ``input7490`` (BUFx2)              62.0        53.1          60.1        52.1
+wire ``net7489`` to the decode XOR             28.2        45.2          34.4        50.9
+slew at the XOR input                          148.0       178.1         159.6       192.1
+XOR, AND4, AND3 and their wires to D           140.9       144.2         143.7       145.3
+buffer input to D                              231.0       242.5         238.2       248.3
+capture clock less the budget's reference      -44.4       -44.9         -36.3       -41.7
+setup time                                     24.8        24.6          24.9        24.6
+slack                                          16.1        5.2           17.0        2.4
+=============================================  ==========  ============  ==========  ============
+
+The port buffer sits at the west edge (x = 1.2 um), beside its pin, and the
+decode XOR and the entry register's hold cell sit at x = 107.9 and 108.4 um.
+So one BUFx2 drives a net of about 107 um, and that wire is where the route
+takes most of the slack in both runs: 16.4 ps more than the global router's
+estimate in run 18, 17.0 ps in run 17, of which the faster buffer gives back
+8 to 9 ps. The cells of the path stand at the same places in both runs.
+
+Why run 18 lost more from global route to the end (14.6 ps against 10.9) is
+the clock term: from global route to the extraction, the capture register's
+clock arrival fell 5.3 ps more than the budget's reference, the mean arrival
+of the register tree, against 0.5 ps in run 17. Between the two final
+databases, the 2.8 ps that run 18 has less comes from the wire, 5.7 ps
+slower, with the clock term 3.3 ps better. Run 17 laid 104.4 of the net's
+115.4 um on M4; run 18 laid 50.6 um on M4 and 53.1 um on M6 (119.1 um, eight
+more V5 cuts), read from the two databases.
+
+Setup at SS is met in both modes, with 2.4 ps left. A later run that needs
+more margin there would upsize the port buffer or put a repeater half way on
+this net, and on the other ring inputs whose decode sits far from the pin.
+Global route reads 17 ps on this path, so the repair at that stage does not
+act on it. Neither was done in release 1.3, whose route is the one that the
+rebuild in section 8 compares.
+
+10. Open, and noticed on the way
+================================
 
 * The rebuild of run 18 into a second empty folder, to compare its
   checksums, was not run (section 8).
-* Setup at SS keeps 2.4 ps at sign-off, against 5.2 ps in run 17. The route
-  took 9.3 ps of setup from global route to the routed extraction, against
-  5.4 ps in run 17, on the same decode path. Why the loss grew was not
-  traced.
+* Setup at SS keeps 2.4 ps at sign-off, against 5.2 ps in run 17. On the
+  same decode path, the route took 14.6 ps (run 17: 10.9 ps) from the
+  global router's estimate to the routed extraction, most of it on the
+  107 um wire from the port buffer at the west edge to the decode XOR; the
+  larger loss of run 18 is the capture clock's (section 9).
 * The detailed route took 7,204 s, 2,763 s less than run 17's, with 4,535
   delay cells moved onto their loads inside incremental windows. That the
   windows gave the router truer guides is likely but was not shown.

@@ -130,6 +130,7 @@ verdict SIGNOFF PASS counts as signed off.
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC into `build/handoff/` |
 | `make signoff` | rebuilds to the GDS and the hand-off views, runs the whole sign-off and every own check; passes only on SIGNOFF PASS |
 | `make model` | runs both Murphi models (outside CI) |
+| `make path-trace` | a study: times one setup path (TRACE_FROM, TRACE_TO) at SS at global route and after extraction, from the databases already built |
 
 `build/` is not part of the repository. Every stage reruns when the content of
 its inputs changes.
