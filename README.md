@@ -57,9 +57,11 @@ margin for flat timing at the chip top and chain ends at their pins
 written by `signoff run --record`.
 
 Thin margin of run 18: setup at SS has 2.4 ps on `ring_cw_in_snp[2]` to
-`u_snp.cw.slot_own_mark`, the same decode path as in run 17 (5.2 ps there),
-whose port buffer drives the wire to both the entry register and the decode.
-The hold repair to 13 ps cost part of that margin. The release has not yet
+`u_snp.cw.slot_own_mark`, the same decode path as in run 17 (5.2 ps there).
+Its port buffer at the west edge drives a 107 um wire to the decode and the
+entry register; the route takes 14.6 ps of the path's 17.0 ps at global
+route, most of it on that wire (`make path-trace`, `runs/11_run18.rst`,
+section 9). The release has not yet
 been rebuilt into a second empty folder to compare its checksums
 (`runs/11_run18.rst`, section 8).
 
