@@ -258,8 +258,10 @@ S2     The goal passes. Sign-off hold is +13.4, +14.2 and +7.4 ps at SS, TT and
 S3     The APB chain starts with its pclk flops, then the lockup latch. Its
        scan_in link is 108.1 um with two relays. The shift test passes, and
        shift timing keeps +161.6 ps of setup and +7.1 ps of hold.
-S4     The checksums are recorded (Run 18 record, section 8). The rebuild into
-       a second empty folder was not run, so this finding is still open.
+S4     The checksums are recorded (Run 18 record, section 8). A rebuild of
+       ``170c172`` from a clean checkout into a second empty folder on the
+       same machine gave the same DEF, database, netlist and date-zeroed GDS
+       sums, with SIGNOFF PASS (30 passed) and MAKE SIGNOFF PASS.
 S5     The spare check passes on the final database: all 494 spares are where
        the plan put them, LOCKED and dont_touch. Each of its three bad copies
        fails.

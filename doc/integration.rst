@@ -541,7 +541,10 @@ metal change to its CLK pin and time it again.
 
 A metal-only fix starts from a rebuild of the release database, checked
 against the release checksums (``make release-sums``, compared with
-``scripts/release_sums.py compare``). It takes the nearest group, cuts the
+``scripts/release_sums.py compare``). Release 1.3 was rebuilt once so, from
+a clean checkout of ``170c172`` into a second empty folder on the machine of
+run 18, and every sum was the same (Run 18 record, section 8). The fix then
+takes the nearest group, cuts the
 inputs it needs from the tie net, wires them and the outputs in metal, and
 leaves the other spares of the group as they are. The spare check then
 reports the used cells as changed, so the fix takes them off the list in

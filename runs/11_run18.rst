@@ -303,11 +303,35 @@ explain the difference, but the other GDS was not at hand to compare with
 the dates zeroed. The sums now hash the GDS without its dates for that
 reason.
 
-A rebuild of run 18 into a second empty folder, to compare its sums with the
-ones above, was not run. The detailed router grows to 32.7 GB, and two at
-once do not fit the machine's 47 GB, so the rebuild needs a second run of
-3.3 hours on its own. Up to global route, the trial builds in three other
-folders gave the same databases as run 18 (section 3).
+Release 1.3 was then rebuilt once, from a clean clone checked out at
+``170c172``, into a second empty build folder with an empty HOME, by one
+``make signoff`` at 8 threads on this machine, with no other route running
+(the detailed router grows to 32.7 GB). It took 2 h 53 min; the detailed
+route took 7,144 s (run 18: 7,204 s). Its sign-off gave SIGNOFF PASS
+ring_stop: 30 passed (not applicable: frozen, antenna, levels, faults), with
+rebuilt 4 of 4 and record 19 of 19, and the make ended MAKE SIGNOFF PASS.
+``scripts/release_sums.py compare`` of its ``release_sums.txt`` with run 18's
+printed the lines below.
+
+::
+
+   SAME     6_final.def        c3313e20a842e37fdc04ea323f5acd4b
+   SAME     6_final.odb        6d7f2f4c43b61b3b67863147bec96728
+   SAME     6_final.v          ae7f66bac89982721ff20de508531a2c
+   SAME     6_final.gds.dump   6b04567adc703ba816d9bdea9e4018bc
+   SAME     tech_lef           cf5ce05566fe6883fd16353bfbed8a38 asap7_tech_7m.lef
+   SAME     openroad           26Q2
+   SAME     klayout            KLayout 0.30.8
+   SAME     yosys              Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+   RELEASE SUMS SAME (8 lines)
+
+The databases of global route are equal byte for byte as well. The raw GDS
+files differ (md5 ``923c6b24adbfda285193f71517432cb8`` for the rebuild,
+``5289588fbe90b64945c00ca0c4bbb1f4`` for run 18) while their dumps with the
+dates zeroed are equal, so on this release the dates alone make the raw GDS
+differ. That is what run 17's GDS against the other machine's suggested
+above; the other machine's GDS itself was still not compared. The rebuild
+was made on the same machine as run 18, not on another one.
 
 9. Setup margin at SS
 =====================
@@ -361,8 +385,6 @@ rebuild in section 8 compares.
 10. Open, and noticed on the way
 ================================
 
-* The rebuild of run 18 into a second empty folder, to compare its
-  checksums, was not run (section 8).
 * Setup at SS keeps 2.4 ps at sign-off, against 5.2 ps in run 17. On the
   same decode path, the route took 14.6 ps (run 17: 10.9 ps) from the
   global router's estimate to the routed extraction, most of it on the

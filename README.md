@@ -61,8 +61,9 @@ Thin margin of run 18: setup at SS has 2.4 ps on `ring_cw_in_snp[2]` to
 Its port buffer at the west edge drives a 107 um wire to the decode and the
 entry register; the route takes 14.6 ps of the path's 17.0 ps at global
 route, most of it on that wire (`make path-trace`, `runs/11_run18.rst`,
-section 9). The release has not yet
-been rebuilt into a second empty folder to compare its checksums
+section 9). Release 1.3 was rebuilt once from a clean checkout of `170c172`
+into a second empty folder at 8 threads: SIGNOFF PASS (30 passed), MAKE
+SIGNOFF PASS, and every release checksum the same as run 18's
 (`runs/11_run18.rst`, section 8).
 
 Own checks stand beside the sign-off command for what it does not measure:
