@@ -74,19 +74,24 @@ model:
 -include $(PROJECT_DIR)/flow/backend.mk
 -include $(PROJECT_DIR)/flow/handoff.mk
 -include $(PROJECT_DIR)/flow/release.mk
+-include $(PROJECT_DIR)/eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Test command
 # ------------------------------------------------------------------------------
 SIGNOFF      = signoff run $(PROJECT_DIR)/signoff/ring_stop.toml -j $(NUM_CORES)
+SIGNOFF_ECO  = signoff run $(PROJECT_DIR)/signoff/ring_stop_eco.toml -j $(NUM_CORES)
 CHECK_DIR   := $(BUILD_DIR)/check
 
 .PHONY: check check-function check-flow check-own
 
 check: check-function check-flow check-own
 
+# The fix's sign-off runs on the patched copies that eco-src writes.
 check-function: platform
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function_eco
 
 check-flow: place
 	$(SIGNOFF) --early $(BUILD_DIR)/flow/3_place.odb --out $(CHECK_DIR)/early
@@ -149,8 +154,9 @@ layout-figures-negative: $(CHECK_DB)
 # clock tree needs CHECK_SPARE_FLOP_DONT_TOUCH=0.
 SPARE_PLAN                  ?= $(PNR_OUT)/reports/3_place_spares.txt
 CHECK_SPARE_FLOP_DONT_TOUCH ?= 1
-SPARE_NEGATIVE              := $(BUILD_DIR)/checks_work/spare_check
-spare_check_env              = env $(PNR_ENV) SPARE_PLAN=$(SPARE_PLAN) \
+SPARE_USED                  ?=
+SPARE_NEGATIVE              ?= $(BUILD_DIR)/checks_work/spare_check
+spare_check_env              = env $(PNR_ENV) SPARE_PLAN=$(SPARE_PLAN) SPARE_USED=$(SPARE_USED) \
                                CHECK_SPARE_FLOP_DONT_TOUCH=$(CHECK_SPARE_FLOP_DONT_TOUCH)
 
 .PHONY: spare-check spare-check-negative
@@ -185,11 +191,14 @@ spare-check-negative: $(CHECK_DB)
 # run one after another. Each step runs whatever the steps before it gave, and
 # the target fails at the end if any of them failed.
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
+SIGNOFF_ECO_OUT := $(BUILD_DIR)/signoff/ring_stop_eco
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
 OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report hold-report chain-links \
                  layout-figures layout-figures-negative spare-check spare-check-negative \
                  abutment-check abutment-check-negative abutment-timing abutment-timing-negative \
                  release-sums release-sums-negative check-own
+ECO_STEPS     := eco-base-sums eco-build signoff-eco eco-masks eco-spare-check eco-spare-check-negative \
+                 eco-layer-check eco-scan-shift eco-hold-report eco-release-sums
 STEP_MAKE      = $(MAKE) --no-print-directory
 
 # $(1) step, $(2) command. The output goes to the terminal and to the step's
@@ -225,12 +234,22 @@ signoff:
 	$(call own_step,release-sums)
 	$(call own_step,release-sums-negative)
 	$(call own_step,check-own)
+	$(call own_step,eco-base-sums)
+	$(call signoff_step,eco-build,$(STEP_MAKE) eco-synth eco-finish eco-handoff)
+	$(call signoff_step,signoff-eco,$(SIGNOFF_ECO) --out $(SIGNOFF_ECO_OUT))
+	$(call own_step,eco-masks)
+	$(call own_step,eco-spare-check)
+	$(call own_step,eco-spare-check-negative)
+	$(call own_step,eco-layer-check)
+	$(call own_step,eco-scan-shift)
+	$(call own_step,eco-hold-report)
+	$(call own_step,eco-release-sums)
 	@failed=0; \
-	for step in signoff $(OWN_CHECKS); do \
+	for step in signoff $(OWN_CHECKS) $(ECO_STEPS); do \
 	  status=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo none); \
 	  detail="exit $$status"; \
-	  if [ $$step = signoff ]; then \
-	    detail=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/signoff.log | tail -1 | cut -d' ' -f1-2); \
+	  if [ $$step = signoff ] || [ $$step = signoff-eco ]; then \
+	    detail=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_STEPS)/$$step.log | tail -1 | cut -d' ' -f1-2); \
 	    [ "$$detail" = "SIGNOFF PASS" ] && status=0 || status=1; \
 	    [ -n "$$detail" ] || detail="no verdict"; \
 	  fi; \

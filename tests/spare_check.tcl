@@ -75,6 +75,24 @@ foreach name {CHECK_DB SPARE_PLAN} {
     verdict
   }
 }
+# Spares that a metal-only fix has wired are listed by the fix. They keep
+# their place, status and dont_touch, and leave only the tie and open-output
+# items.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    result 0 "input files" "SPARE_USED names no readable file: $::env(SPARE_USED)"
+    verdict
+  }
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      dict set used [lindex $line 0] 1
+    }
+  }
+  close $handle
+}
+
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -83,6 +101,9 @@ set check_flop_touch [expr {![info exists ::env(CHECK_SPARE_FLOP_DONT_TOUCH)] ||
                             $::env(CHECK_SPARE_FLOP_DONT_TOUCH) ne "0"}]
 emit "Database $::env(CHECK_DB)"
 emit "Plan     $::env(SPARE_PLAN)"
+if {[dict size $used] > 0} {
+  emit "Used     $::env(SPARE_USED) ([dict size $used] spares)"
+}
 
 # -----------------------------------------------------------------------------
 # Plan
@@ -218,10 +239,22 @@ set off_tie   {}
 set off_clock {}
 set loaded    {}
 set expected  {}
+set unknown_used {}
+foreach name [dict keys $used] {
+  if {![dict exists $plan $name]} {
+    lappend unknown_used $name
+  }
+}
+result [expr {[llength $unknown_used] == 0}] "used spares in the plan" \
+  "[dict size $used] listed, [llength $unknown_used] not planned spares ([sample $unknown_used])"
+
 foreach inst $spares {
   set name  [$inst getName]
   set group [dict get $group_of $name]
   set tie   ${group}_tie_net
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach term [signal_terms $inst] {
     set pin  [[$term getMTerm] getName]
     set net  [$term getNet]
@@ -319,7 +352,7 @@ foreach inst $spares {
   dict incr by_kind [dict get $kind_of [$inst getName]]
 }
 note "spares by kind" [join [lmap kind [lsort [dict keys $by_kind]] {string cat "$kind [dict get $by_kind $kind]"}] ", "]
-note "groups" "[dict size $group_points] groups, [llength $spares] spares"
+note "groups" "[dict size $group_points] groups, [llength $spares] spares, [dict size $used] used by a fix"
 
 # Placed cells leave out macros and every master without a signal pin (taps,
 # fill and decap).

@@ -5,10 +5,23 @@
 set output $::env(NEGATIVE_DIR)
 file mkdir $output
 
+# Bad copies come only from spares that no fix has used, so the faults stay
+# visible once a fix has wired the first groups.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      dict set used [lindex $line 0] 1
+    }
+  }
+  close $handle
+}
+
 proc spares_of {block kind} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[regexp "^eco_spare_g\\d+_\\d+_${kind}_\\d+\$" [$inst getName]]} {
+    if {[regexp "^eco_spare_g\\d+_\\d+_${kind}_\\d+\$" [$inst getName]] && ![dict exists $::used [$inst getName]]} {
       lappend found $inst
     }
   }
