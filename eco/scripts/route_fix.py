@@ -224,7 +224,7 @@ for net in block.getNets():
         odb.dbGuide_destroy(guide)
         lowered += 1
 report.append(f"Guides lowered below M5: {lowered}")
-iterations = os.environ.get("ECO_DROUTE_ITER", "30")
+iterations = os.environ.get("ECO_DROUTE_ITER", "12")
 design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {iterations} "
                      f"-output_drc {os.environ['ECO_REPORT']}.drc")
 
@@ -261,13 +261,19 @@ for round_number in range(int(os.environ.get("ECO_RELEASE_ROUNDS", "2"))):
         net.destroySWires()
         net.clearSpecial()
         wire.attach(net)
-        box = net.getWire().getBBox()
-        for term in net.getITerms():
-            inst_box = term.getInst().getBBox()
-            box = odb.Rect(min(box.xMin(), inst_box.xMin()), min(box.yMin(), inst_box.yMin()),
-                           max(box.xMax(), inst_box.xMax()), max(box.yMax(), inst_box.yMax()))
+        corners = [(term.getInst().getBBox().xMin(), term.getInst().getBBox().yMin(),
+                    term.getInst().getBBox().xMax(), term.getInst().getBBox().yMax()) for term in net.getITerms()]
+        walker = odb.dbWirePathItr()
+        walker.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while walker.getNextPath(path):
+            while walker.getNextShape(shape):
+                item = shape.shape
+                corners.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
         margin = 500
-        area = odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        area = odb.Rect(min(c[0] for c in corners) - margin, min(c[1] for c in corners) - margin,
+                        max(c[2] for c in corners) + margin, max(c[3] for c in corners) + margin)
         for layer in (bottom, "M3", top):
             odb.dbGuide_create(net, tech_layers[layer], tech_layers[layer], area, False)
         released.append(net)
