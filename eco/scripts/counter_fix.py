@@ -47,10 +47,6 @@ block = database.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 
 
-def dbu_of(microns):
-    return int(round(microns * units))
-
-
 def plain(name):
     return name.replace("\\", "")
 
@@ -365,28 +361,6 @@ group_at = {group: (sum(sp["at"][0] for sp in members) / len(members),
                     sum(sp["at"][1] for sp in members) / len(members))
             for group, members in by_group.items()}
 
-# Supply via stacks beside a group take the tracks that its new pins need.
-# Run 1 of the fix left most of its shorts at groups with a strap column
-# beside them (15 stacks against 0 to 9 elsewhere), so each stack within
-# 0.6 um of a group's cells costs as 1 um of distance.
-group_box = {}
-for group, members in by_group.items():
-    boxes = [spare["inst"].getBBox() for spare in members]
-    group_box[group] = (min(box.xMin() for box in boxes) - dbu_of(0.6), min(box.yMin() for box in boxes) - dbu_of(0.3),
-                        max(box.xMax() for box in boxes) + dbu_of(0.6), max(box.yMax() for box in boxes) + dbu_of(0.3))
-stacks = {group: 0 for group in by_group}
-for net in block.getNets():
-    if not net.isSpecial():
-        continue
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if not box.isVia():
-                continue
-            x, y = box.getViaXY()
-            for group, (x1, y1, x2, y2) in group_box.items():
-                if x1 <= x <= x2 and y1 <= y <= y2:
-                    stacks[group] += 1
-STACK_COST_UM = 1.0
 
 
 def fit(functions, pool):
@@ -473,13 +447,11 @@ for plan in order:
                          if math.hypot(group_at[group][0] - centre[0], group_at[group][1] - centre[1]) <= REACH_UM),
                         key=lambda group: math.hypot(group_at[group][0] - centre[0], group_at[group][1] - centre[1]))
     # A pair of near groups beats one far group: each pool is priced by its
-    # farthest group, plus 8 um for the wire between the two of a pair, plus
-    # its supply stacks.
+    # farthest group, plus 8 um for the wire between the two of a pair.
     pools = [[group] for group in candidates]
     pools += [[first, second] for first in candidates for second in candidates if first < second]
     pools.sort(key=lambda pool: max(math.hypot(group_at[g][0] - centre[0], group_at[g][1] - centre[1])
-                                    for g in pool) + 8.0 * (len(pool) - 1) +
-               STACK_COST_UM * max(stacks[g] for g in pool))
+                                    for g in pool) + 8.0 * (len(pool) - 1))
     mapping = None
     for pool_groups in pools:
         pool = [spare for group in pool_groups for spare in by_group[group]]

@@ -224,69 +224,29 @@ for net in block.getNets():
         odb.dbGuide_destroy(guide)
         lowered += 1
 report.append(f"Guides lowered below M5: {lowered}")
-iterations = os.environ.get("ECO_DROUTE_ITER", "12")
+iterations = os.environ.get("ECO_DROUTE_ITER", "40")
 design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {iterations} "
                      f"-output_drc {os.environ['ECO_REPORT']}.drc")
 
-# With every neighbour held, the router left shorts at the densest spare
-# groups in each of three mappings of the fix. A held signal net that such a
-# marker names, and whose wire lies on M1 to M4 only, is then released with
-# its release 1.3 wire in place and a guide around it, and the router runs
-# again. Clock and supply nets stay held, and the released nets are listed.
-released = []
-routed_names = touched_names | {branch["branch"].getName() for branch in branches}
-held_by_name = {net.getName(): (net, wire) for net, wire in held}
-for round_number in range(int(os.environ.get("ECO_RELEASE_ROUNDS", "2"))):
-    with open(f"{os.environ['ECO_REPORT']}.drc") as handle:
-        markers = re.findall(r"srcs: (.*?)\n", handle.read())
-    names = set()
-    for sources in markers:
-        nets = re.findall(r"net:(\S+)", sources)
-        if not any(name in routed_names for name in nets):
-            continue
-        for name in nets:
-            name = name.replace("\\", "")
-            if name in held_by_name:
-                names.add(name)
-    chosen = []
-    for name in sorted(names):
-        net, wire = held_by_name[name]
-        if net.getSigType() in ("CLOCK", "POWER", "GROUND") or wire_layers(wire) & HELD_LAYERS:
-            continue
-        chosen.append(name)
-    if not chosen:
-        break
-    for name in chosen:
-        net, wire = held_by_name.pop(name)
-        net.destroySWires()
-        net.clearSpecial()
-        wire.attach(net)
-        corners = [(term.getInst().getBBox().xMin(), term.getInst().getBBox().yMin(),
-                    term.getInst().getBBox().xMax(), term.getInst().getBBox().yMax()) for term in net.getITerms()]
-        walker = odb.dbWirePathItr()
-        walker.begin(net.getWire())
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while walker.getNextPath(path):
-            while walker.getNextShape(shape):
-                item = shape.shape
-                corners.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-        margin = 500
-        area = odb.Rect(min(c[0] for c in corners) - margin, min(c[1] for c in corners) - margin,
-                        max(c[2] for c in corners) + margin, max(c[3] for c in corners) + margin)
-        for layer in (bottom, "M3", top):
-            odb.dbGuide_create(net, tech_layers[layer], tech_layers[layer], area, False)
-        released.append(net)
-        routed_names.add(name)
-    report.append(f"Round {round_number + 1}: {len(chosen)} held nets released beside the markers")
-    design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {iterations} "
-                         f"-output_drc {os.environ['ECO_REPORT']}.drc")
-held = list(held_by_name.values())
+# Router markers left, by kind. A short between a branch and the net it
+# joins is no short once the two are one net.
+branch_of = {branch["branch"].getName(): branch["net"].getName() for branch in branches}
+with open(f"{os.environ['ECO_REPORT']}.drc") as handle:
+    markers = re.findall(r"violation type: (.*?)\n\tsrcs: (.*?)\n", handle.read())
+kinds = {}
+joins = 0
+for kind, sources in markers:
+    nets = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
+    if "Short" in kind and len(nets) == 2 and (branch_of.get(nets[0]) == nets[1] or branch_of.get(nets[1]) == nets[0]):
+        joins += 1
+        continue
+    kinds[kind] = kinds.get(kind, 0) + 1
+report.append(f"Router markers left: {len(markers)}, of which {joins} branch joins; others by kind: "
+              + ", ".join(f"{kind} {kinds[kind]}" for kind in sorted(kinds)))
 
 # New wire: whole nets routed again, and the branches
 routed = [branch["branch"] for branch in branches]
 routed += [net for net in touched if net.getName() not in branch_names]
-routed += released
 unrouted = [net.getName() for net in routed if net.getWire() is None and len(pins(net)) > 1]
 if unrouted:
     fail(f"{len(unrouted)} nets left unrouted: {', '.join(unrouted[:10])}")
@@ -346,13 +306,7 @@ for net, wire in held:
        base.getWire().length() != net.getWire().length():
         mismatch.append(net.getName())
 report.append(f"Held wires back on their nets: {len(held)}, differing from release 1.3: {len(mismatch)}")
-moved = 0
-for net in released:
-    base = base_block.findNet(net.getName())
-    if base.getWire().getLength() != net.getWire().getLength() or base.getWire().length() != net.getWire().length():
-        moved += 1
-report.append(f"Released neighbours: {len(released)}, of which {moved} were routed again"
-              + (f" ({' '.join(net.getName() for net in released)})" if released else ""))
+
 if mismatch:
     fail(f"held wires differ from release 1.3: {', '.join(mismatch[:10])}")
 
