@@ -166,19 +166,24 @@ for number, branch in enumerate(branches):
 # Every other wire held as special shapes
 # -----------------------------------------------------------------------------
 
+# A net with no wire, such as an unread input whose pin is its only shape,
+# is held as special too, or the router adds a via to its pin.
 held = []
+bare = []
 boxes = 0
 for net in block.getNets():
     if net.isSpecial() or net.getName() in touched_names or net.getName().startswith("eco_branch_"):
         continue
     wire = net.getWire()
     if wire is None:
+        net.setSpecial()
+        bare.append(net)
         continue
     boxes += copy_to_special(wire, net)
     wire.detach()
     net.setSpecial()
     held.append((net, wire))
-report.append(f"Nets held as special shapes: {len(held)} ({boxes} shapes)")
+report.append(f"Nets held as special shapes: {len(held)} ({boxes} shapes), and {len(bare)} nets without wire")
 print("\n".join(report))
 
 # -----------------------------------------------------------------------------
@@ -278,6 +283,11 @@ for net, wire in held:
     net.destroySWires()
     net.clearSpecial()
     wire.attach(net)
+for net in bare:
+    net.clearSpecial()
+gained = [net.getName() for net in bare if net.getWire() is not None]
+if gained:
+    fail(f"{len(gained)} nets without wire gained one: {', '.join(gained[:10])}")
 
 # Branches joined to their nets
 for branch in branches:
