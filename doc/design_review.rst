@@ -15,7 +15,8 @@ while the rules were settled for the RTL, by the same kind of analysis. Every
 fix is now part of Ring Stop Specification, and any later change to the
 architecture is reviewed the same way. The plan of release 1.3 was reviewed
 against the flow and its checks, and its five findings, S1 to S5, are listed
-in section 4.
+in section 4. The plan of release 1.4, the counter-clear fix in metal only,
+gave four findings, E1 to E4, listed in section 5.
 
 Severity is serious when the case breaks function, progress or sign-off,
 and minor when it is a wrong figure or a layout detail without functional
@@ -265,4 +266,70 @@ S4     The checksums are recorded (Run 18 record, section 8). A rebuild of
 S5     The spare check passes on the final database: all 494 spares are where
        the plan put them, LOCKED and dont_touch. Each of its three bad copies
        fails.
+=====  ========================================================================
+
+====================================
+5. Review of the release 1.4 plan
+====================================
+
+The plan of release 1.4 (a counter clear that keeps its coincident
+increment, made in metal only on the spare cells of release 1.3) was
+reviewed once against the RTL, netlist, placement and spare check of
+release 1.3 and the closing notes of the sign-off command. The review gave
+four findings, E1 to E4, which are listed below with their fix and the run
+that covers each.
+
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| No. | Failing case                                 | Severity | Fix                                      | Covered by                   |
++=====+==============================================+==========+==========================================+==============================+
+| E1  | The bench already has twelve runs, the most  | serious  | The new check goes into the ``apb`` run  | sign-off of the fix          |
+|     | that sign-off's design check accepts. A      |          | of the patched bench. Its negative case  | (design, bench, faults)      |
+|     | thirteenth run for the clear in traffic      |          | is a fault of the fix's configuration    |                              |
+|     | fails ``design``, so the fix cannot pass.    |          | that restores the release 1.3 rule in    |                              |
+|     |                                              |          | the patched copy and must fail bench.    |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E2  | A used spare keeps its name, so "no spares   | serious  | The fix writes a list of used spares.    | spare check and its negative |
+|     | off the plan" and "tie nets hold their       |          | The spare check holds every spare to its | case on the fixed database   |
+|     | group" fail on the fixed database. The       |          | place, status and dont_touch, and        |                              |
+|     | negative case takes its bad copies from      |          | exempts the used ones only from the tie  |                              |
+|     | group g0_0, which the fix will likely use,   |          | and open-output items. Bad copies come   |                              |
+|     | so it stops catching. A DEF round trip turns |          | only from free spares. LOCKED and        |                              |
+|     | LOCKED into FIXED and drops dont_touch.      |          | dont_touch are restored after any DEF    |                              |
+|     |                                              |          | step.                                    |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E3  | CI names only ``lock,design,bench`` for the  | minor    | CI runs ``lock,design,bench,coverage,``  | CI on the landing of the fix |
+|     | fix, so the patched ``reg_block`` gets no    |          | ``mutants`` for both configurations      |                              |
+|     | coverage or mutant run in CI.                |          | after the patch is applied.              |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+| E4  | The counter flops are SDFHx1 after scan      | minor    | Flops are found by register name and D   | equiv of the fix against the |
+|     | replacement, so a query by cell type finds   |          | pin. The clear alone is built as         | resynthesized RTL, reset     |
+|     | none. The term at each counter's D gates is  |          | NOR2(term, rst), or its equal, one per   | runs of the patched bench on |
+|     | low on reset as well as on clear, so its     |          | counter.                                 | both netlists                |
+|     | inverse taken as the clear loads the         |          |                                          |                              |
+|     | increment at a reset edge, where the RTL     |          |                                          |                              |
+|     | gives 0, and ``equiv`` fails.                |          |                                          |                              |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+
+
+The results of run 19 for each finding are listed below. The fix itself is
+not closed (Run 19 record).
+
+=====  ========================================================================
+No.    Result in run 19
+=====  ========================================================================
+E1     The clear-in-traffic check is part of the ``apb`` run of the patched
+       bench, which keeps twelve runs. ``design`` and ``bench`` pass on the
+       fix, and the fault ``old_counter_rule`` fails ``bench`` on the ``apb``
+       run: "BOUNCE_COUNT_3 read 1473 and its clears since the reset returned
+       633, sum 2106, against 2108 events counted: 2 events lost".
+E2     The fix writes 104 used spares. The spare check passes on the fixed
+       database with every spare where the plan put it, LOCKED and
+       dont_touch, and its three bad copies, drawn from free spares, each
+       fail. No DEF step is used, so no status is restored.
+E3     CI runs ``lock,design,bench,coverage,mutants`` for both
+       configurations. On this machine the fix's five checks took 187 s of
+       a 12.4 minute CI run (bench 33 s, coverage 35 s, mutants 115 s).
+E4     Flops are found by register name and D pin. Each clear is NAND2(C,
+       rst_n), and ``rtl`` and ``gatesim`` (24 runs on both netlists) pass
+       on the fix. ``equiv`` left one point undecided, a macro write-data
+       input of the data inject queue outside the fix, and so failed.
 =====  ========================================================================

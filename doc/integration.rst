@@ -546,9 +546,11 @@ a clean checkout of ``170c172`` into a second empty folder on the machine of
 run 18, and every sum was the same (Run 18 record, section 8). The fix then
 takes the nearest group, cuts the
 inputs it needs from the tie net, wires them and the outputs in metal, and
-leaves the other spares of the group as they are. The spare check then
-reports the used cells as changed, so the fix takes them off the list in
-``3_place_spares.txt`` and keeps the check for the rest.
+leaves the other spares of the group as they are. The fix writes the list of
+spares it used, and the spare check (``SPARE_USED``) still holds every spare
+to its planned place, LOCKED status and ``dont_touch``, and exempts the used
+ones only from the tie-net and open-output items. Its negative case draws
+its bad copies from free spares only.
 
 The figures of run 18 below come from the own spare check on the final
 database, whose every item passed.
@@ -564,8 +566,45 @@ utilization of the core, without spares    56.07%
 farthest register from a group             14.78 um
 =========================================  ===============================
 
+=====================================
+11. Counter-clear fix (release 1.4)
+=====================================
+
+Release 1.4 changes one rule of the register block after tape-out. A counter
+write at the core edge at which that counter's increment lands leaves the
+counter at the increment, where release 1.3 left 0 and lost it (Ring Stop
+Interface, section 10.1). The fix is made in metal only, on the spare cells
+of section 10, and is not yet closed: run 19 misses setup and leaves router
+shorts (Run 19 record). Release 1.3 remains the signed-off block.
+
+The fix is built from the checkout of release 1.3 and needs no other input.
+
+=========================  ================================================================
+Step                       What it does
+=========================  ================================================================
+``make eco-src``           applies ``eco/rtl.patch`` and ``eco/bench.patch`` to copies of
+                           ``rtl/`` and ``tb/`` in ``build/eco/src/``
+``make eco-synth``         synthesizes the patched RTL with the base settings
+``make eco-base-sums``     rebuilds release 1.3 if needed and stops unless every release sum
+                           equals ``eco/release_1_3_sums.txt``
+``make eco-map``           proves the counter cones and wires the spares
+                           (``build/eco/flow/eco_1_map.odb``)
+``make eco-route``         routes the nets whose pins changed, every other wire held
+``make eco-finish``        final database, DEF, netlist, GDS and SPEF of the fix
+``make eco-handoff``       LEF and Liberty of the fix into ``build/eco/handoff/``
+``make eco-masks``         masks changed against release 1.3, and a picture of the changes
+=========================  ================================================================
+
+The fix uses 104 spares in 14 groups of the south-west quarter (g0_0 to
+g0_5, g1_0 to g1_3 and g2_0 to g2_3) and leaves 276 logic spares free, with
+every BUFx2 and spare flop. ``build/eco/flow/reports/eco_used_spares.txt``
+lists each used spare with its counter, role and load distance. The masks
+to remake are M1 to M4 and V1 to V3 only, from the build of ``14f2872`` on
+(``make eco-masks``). The abstract LEF of the fix equals that of release
+1.3.
+
 ================
-11. Not checked
+12. Not checked
 ================
 
 The checks below were not made on run 18, or were made only in part.

@@ -450,6 +450,12 @@ ECC_UNCORRECTABLE  1 per uncorrectable word, up to 4 per flit                the
 An event is added to its counter no later than the fourth ``clk`` cycle
 after the cycle named in the table. Every flit is counted once.
 
+A counter write clears the counter and returns the count before the clear.
+From release 1.4 an increment that lands at the core edge of the write
+(section 10) is kept as the new count, so the counts returned by successive
+clears and a final read add up to every event counted. In release 1.3 that
+increment was lost.
+
 ===============
 7. APB protocol
 ===============
@@ -640,9 +646,9 @@ is free.
 | counted                            | of the setup phase and the completion. An increment due at   |
 |                                    | that edge is not included.                                   |
 +------------------------------------+--------------------------------------------------------------+
-| Counter write (clear) while events | The counter is cleared at one clk edge of the access. An     |
-| are counted                        | increment due at that edge is lost, and later events count   |
-|                                    | from 0.                                                      |
+| Counter write (clear) while events | The counter is cleared at one clk edge of the access and     |
+| are counted                        | holds the increment due at that edge, to which later events  |
+|                                    | add (release 1.4). In release 1.3 that increment was lost.   |
 +------------------------------------+--------------------------------------------------------------+
 | STOP_ID written after CTRL.enable  | apb_pslverr and no effect, even if CTRL.enable has been      |
 | has been set since the core reset  | cleared again.                                               |
@@ -689,11 +695,13 @@ Bus accesses and core events meet at the registers as listed below.
 +--------------------------------+----------------------------------------------------------+----------------------------------------+
 | Case                           | Outcome                                                  | Decided by                             |
 +================================+==========================================================+========================================+
-| Counter write (clear) at the   | The counter is 0 after the edge and the increment is     | reg_block.g_counter[k].count, where    |
-| core edge at which an          | lost. The write returns the count before the edge,       | rst or clear takes priority over the   |
-| increment of that counter is   | without that increment, and later events count from 0.   | increment, and reg_block.ack_rdata,    |
-| due                            | The lost increment is that of the events two cycles      | loaded from the count at the same edge |
-|                                | before the access cycle.                                 |                                        |
+| Counter write (clear) at the   | Release 1.4: the counter holds the increment after the   | reg_block.g_counter[k].count, where    |
+| core edge at which an          | edge, and later events add to it. The write returns the  | rst takes priority over the clear and  |
+| increment of that counter is   | count before the edge, without that increment, so no     | the clear loads the increment, and     |
+| due                            | event is lost or counted twice. The increment is that of | reg_block.ack_rdata, loaded from the   |
+|                                | the events two cycles before the access cycle. Release   | count at the same edge                 |
+|                                | 1.3: the counter is 0 after the edge and the increment   |                                        |
+|                                | is lost.                                                 |                                        |
 +--------------------------------+----------------------------------------------------------+----------------------------------------+
 | Counter read at the core edge  | The count before the edge is returned, and the increment | reg_block.ack_rdata, loaded at the     |
 | at which an increment is due   | is kept.                                                 | core edge while the counter adds       |

@@ -23,7 +23,7 @@ commit under Releases below.
 The design is **signed off**. `make signoff` of run 18 on commit `170c172`
 ends in **SIGNOFF PASS** with 30 checks passed (frozen, antenna, levels and
 faults are not applicable) and in MAKE SIGNOFF PASS with every own check and
-its negative case passed. Nothing is pending.
+its negative case passed. Nothing is pending for `ring_stop`; the rows of `signoff/pending` are the counter-clear fix's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,6 +76,36 @@ negative case that must fail. The hold report by corner with the port paths
 apart (`tests/hold_report.tcl`) and the routed wire from the scan pins to the
 chain ends (`tests/chain_links.py`) are reports without a bar.
 
+## Counter-clear fix (release 1.4, not closed)
+
+Release 1.4 is to change the counter clear in metal only: a clear at the
+core edge of an increment keeps that increment, so software that reads and
+clears counters in traffic loses no event. The fix lives in `eco/` and
+builds on the rebuilt release 1.3 database; `rtl/`, `tb/` and the base flow
+stay as released, and `make signoff` still rebuilds and signs off release
+1.3. Run 19 (`runs/12_run19.rst`) mapped the change onto 104 spare cells and
+routed it with every other wire of release 1.3 held. The patched bench,
+`rtl`, gate-level simulation on both netlists, coverage, mutants and the
+fault with the old rule pass in the fix's sign-off
+(`signoff/ring_stop_eco.toml`), but the fix is **not signed off**: setup at
+SS misses by 212.4 ps on the clear decode, slew reaches 595.8 ps on it, the
+router leaves 26 shorts, and `equiv` leaves one macro input undecided.
+`signoff/pending` lists each miss with its figure and cause. The fix's
+figures against the targets are below, all from run 19 on commit `14f2872`.
+
+| Target | Specification | Measured (run 19, fix) |
+|---|---|---|
+| Counter clear keeps its increment | no event lost across a clear | patched bench `test=apb` passes on RTL and both netlists; the release 1.3 rule fails it |
+| Metal only | no cell added, moved, resized; M5 to M7, V4 to V6 unchanged | 0 cells changed, 104 spares used; masks M1 to M4 and V1 to V3 only (sign-off `frozen` passes) |
+| Setup at SS | slack >= 0 | -212.4 ps (miss) |
+| Hold at SS, TT, FF | slack >= 6 ps | +12.1, +13.8, +7.4 ps |
+| Slew | at most 320 ps | 595.8 ps (miss) |
+| Routing, DRC, LVS | clean | 26 router shorts, 6 DRC markers, 8 LVS shorts (miss) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed | No release 1.4
+is named. `make signoff` as a whole was not run on this commit; its fix
+steps were run one by one as the record says, and until the fix closes the
+target ends in MAKE SIGNOFF FAIL on the fix's sign-off.
+
 ## Releases
 
 Tags do not travel with the main branch, so a release is named by the commit
@@ -113,10 +143,11 @@ byte is caught and changed GDS dates are not.
 | `handoff/` | abstract LEF and Liberty models of run 18, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
+| `eco/` | the counter-clear fix: RTL and bench patches, its design file, mapping, routing and finishing scripts, release 1.3 sums, its hand-off views |
 
 ## Tools
 
-The build needs the machine's EDA tools: OpenROAD and OpenROAD-flow-scripts
+The build needs GNU make, patch and rsync, and the machine's EDA tools: OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 the ASAP7 kit, and `rumur` for the protocol models. Sign-off is the installed
 `signoff` command, which the project requires and does not contain. Only its
@@ -126,13 +157,15 @@ verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: bench, mutants, the flow through placement, early sign-off, own checks |
+| `make check` | the test command: bench, coverage and mutants of the base and of the fix, the flow through placement, early sign-off, own checks |
 | `make synth` | ORFS synthesis at the slow corner into `build/synth/` |
 | `make place` | floorplan, scan flop replacement, power grid, pins and placement into `build/flow/` |
 | `make layout` | scan stitching, clock tree, routing, ECO and GDS into `build/flow/` |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC into `build/handoff/` |
-| `make signoff` | rebuilds to the GDS and the hand-off views, runs the whole sign-off and every own check; passes only on SIGNOFF PASS |
+| `make signoff` | rebuilds to the GDS and the hand-off views, runs the whole sign-off and every own check, then compares the release 1.3 sums and builds, signs off and checks the counter-clear fix; passes only on SIGNOFF PASS for both |
 | `make model` | runs both Murphi models (outside CI) |
+| `make eco-handoff` | the counter-clear fix on the rebuilt release 1.3: patched sources, spare mapping, routing, final views and hand-off views into `build/eco/` |
+| `make eco-masks` | the masks that the fix changes, layer by layer against release 1.3, and a picture of the changes |
 | `make path-trace` | a study: times one setup path (TRACE_FROM, TRACE_TO) at SS at global route and after extraction, from the databases already built |
 
 `build/` is not part of the repository. Every stage reruns when the content of
