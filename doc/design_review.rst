@@ -171,6 +171,13 @@ test=mixed +seed=1     random traffic, stalls, marks, losses and limits         
 test=mixed +seed=2     random traffic, stalls, marks, losses and limits                                 pass
 =====================  ===============================================================================  =====================================
 
+The APB run accepts 2 to 5 wait states for an access that meets no reset,
+where Ring Stop Interface, section 7.1 gives 3 to 5 after an idle cycle and 4
+to 6 directly after the previous access. In simulation no synchronizer
+resolves late, so an access takes 3 or 4 and the run passes, but the check
+would also pass a 2 and would fail a 6. No testbench run checks the inject
+latency or the inject path capacity of Ring Stop Interface, section 5.
+
 Every testbench run named above also passes on the synthesized and on the
 final netlist of run 17 (sign-off ``gatesim``, 24 of 24). The other covering
 runs and their results are listed below.

@@ -275,11 +275,11 @@ presetn    pclk    4 ``pclk`` and 8 ``clk`` cycles   40.0 ns
 =========  ======  ================================  ======================
 
 ``test_mode`` at 1 holds both resets inactive, and in the shift mode the
-tester also holds ``rst_n`` and ``presetn`` high. A core reset of one stop
-alone loses the flits it holds and those that reach it during the reset, and
-the other stops recover by their lap rules. In normal use the ring is reset
-as a whole. The ports during and after each reset are given in Ring Stop
-Interface, section 8.
+tester also holds ``rst_n`` and ``presetn`` high. In normal use the ring is
+reset as a whole. A core reset of one stop alone loses the flits it holds and
+those that reach it during the reset, and the stop must then be given its ID
+again (Ring Stop Specification, section 10.2). The ports during and after each
+reset are given in Ring Stop Interface, section 8.
 
 ======
 6. APB
@@ -290,10 +290,9 @@ The APB ports form an APB3 slave on ``pclk`` with a 12-bit byte address and
 because the registers are word addressed and no writable field is wider than
 8 bits. The bridge starts an access in the setup phase and does not read
 ``apb_penable``, and the master must hold the address, direction and write
-data until ``apb_pready``. Each access completes after 2 to 5 wait states at
-the specified clocks, or none while the core is in reset. ``apb_pslverr``
-marks the error cases of Ring Stop Interface, section 7.2, and the register
-map is in section 6 of that document.
+data until ``apb_pready``. The wait states are given in Ring Stop Interface,
+section 7.1, ``apb_pslverr`` marks the error cases of section 7.2, and the
+register map is in section 6 of that document.
 
 The bridge passes every access to the core by a request and acknowledge
 handshake with synchronizers, so the chip needs no timing relation between
@@ -573,7 +572,7 @@ farthest register from a group             14.78 um
 Release 1.4 changes one rule of the register block after tape-out. A counter
 write at the core edge at which that counter's increment lands leaves the
 counter at the increment, where release 1.3 left 0 and lost it (Ring Stop
-Interface, section 10.1). The fix is made in metal only, on the spare cells
+Interface, section 6.3). The fix is made in metal only, on the spare cells
 of section 10, and is not yet closed: run 19 misses setup and leaves router
 shorts (Run 19 record). Release 1.3 remains the signed-off block.
 

@@ -325,7 +325,10 @@ core in reset     valid = 0, rsv = 0, other bits undefined
 
 Until ``STOP_ID`` has been written after a core reset, no flit is for this
 stop and every slot passes unchanged. A ring flit whose ``dst`` is 24 or more
-is never sunk by any stop and passes unchanged.
+is never sunk by any stop and passes unchanged. A flit for an ID that no stop
+holds is never sunk either and keeps its slot, and a reservation made on that
+slot never ends. Tiles must send only to IDs that a stop holds, so a stop
+reset alone is given its ID again.
 
 4.3 Receive room
 ----------------
@@ -349,8 +352,14 @@ on any input in the same cycle.
 
 The tile need not hold ``tile_inject_<c>_valid`` or the flit until the
 transfer. ``tile_inject_<c>_ready`` is 1 whenever the inject path of the
-class has room, whether or not ``CTRL.enable`` is set. Flits of a class are
-injected in the order of their transfers.
+class has room, whether or not ``CTRL.enable`` is set. The inject path holds
+up to 37, 26, 26 and 69 flits (``req``, ``snp``, ``rsp``, ``dat``), which are
+the inject queue entries, the three entries of the head prefetch in the macro
+queues and the two entries of the inject skid buffer. Flits of a class are
+injected in the order of their transfers. A flit is the head, and can be
+injected, from the later of the fourth cycle after its transfer edge (the
+second for ``snp`` and ``rsp``) and the cycle after the injection of the flit
+ahead of it.
 
 Once ``tile_eject_<c>_valid`` is 1, it stays 1 and the flit and poison bits
 stay unchanged until the transfer, unless the core enters reset. Flits of a
@@ -367,8 +376,8 @@ The registers are 32 bits wide at byte addresses, decoded on
 ``apb_paddr[11:2]``, so ``apb_paddr[1:0]`` is ignored. Unused bits read as 0
 and are ignored on write. The access types are RW (read and write), RO (read
 only, a write ends with an error) and RC (read, and any write clears the
-register to 0 whatever the data). All registers are in the core domain and
-take their reset values at a core reset only.
+register whatever the data, as given in section 6.3). All registers are in
+the core domain and take their reset values at a core reset only.
 
 6.1 Map
 -------
@@ -450,11 +459,11 @@ ECC_UNCORRECTABLE  1 per uncorrectable word, up to 4 per flit                the
 An event is added to its counter no later than the fourth ``clk`` cycle
 after the cycle named in the table. Every flit is counted once.
 
-A counter write clears the counter and returns the count before the clear.
-From release 1.4 an increment that lands at the core edge of the write
-(section 10) is kept as the new count, so the counts returned by successive
-clears and a final read add up to every event counted. In release 1.3 that
-increment was lost.
+A write to a counter clears it at the core edge of the write (section 10)
+and keeps the increment that lands at that edge, so the counter holds that
+increment after the edge and later events add to it. The write returns the
+count before the edge, so the counts returned by successive clears and a
+final read add up to every event counted.
 
 ===============
 7. APB protocol
@@ -479,13 +488,15 @@ the setup phase.
 
 The wait states (access cycles with ``apb_pready`` at 0) at the specified
 clocks are listed below. The larger counts occur when a synchronizer resolves
-one edge late.
+one edge late. An access started after exactly one idle cycle takes 5 only
+when both the falling acknowledge of the previous access and its own rising
+acknowledge are late.
 
 ==============================================================  ===========
 Access                                                          Wait states
 ==============================================================  ===========
-started at least one idle pclk cycle after the previous access  2 or 3
-setup phase directly after the previous access                  3 to 5
+started at least one idle pclk cycle after the previous access  3 to 5
+setup phase directly after the previous access                  4 to 6
 started while the bridge sees the core in reset                 0
 ==============================================================  ===========
 
@@ -498,11 +509,11 @@ with an error returns 0.
 ============================================================  ===========  ====================
 Case                                                          Wait states  Effect
 ============================================================  ===========  ====================
-read or write of an address outside the map                   2 to 5       none
-write to STATUS                                               2 to 5       none
-write to STOP_ID while STATUS.id_locked is 1                  2 to 5       none
-write to STOP_ID with bits 4:0 of 24 or more                  2 to 5       none
-write of 1 to CTRL.enable while STATUS.id_valid is 0          2 to 5       none
+read or write of an address outside the map                   3 to 6       none
+write to STATUS                                               3 to 6       none
+write to STOP_ID while STATUS.id_locked is 1                  3 to 6       none
+write to STOP_ID with bits 4:0 of 24 or more                  3 to 6       none
+write of 1 to CTRL.enable while STATUS.id_valid is 0          3 to 6       none
 access started while the bridge sees the core in reset        0            none
 access in progress when the bridge sees the core enter reset  any          none after the reset
 ============================================================  ===========  ====================
@@ -647,8 +658,7 @@ is free.
 |                                    | that edge is not included.                                   |
 +------------------------------------+--------------------------------------------------------------+
 | Counter write (clear) while events | The counter is cleared at one clk edge of the access and     |
-| are counted                        | holds the increment due at that edge, to which later events  |
-|                                    | add (release 1.4). In release 1.3 that increment was lost.   |
+| are counted                        | keeps the increment due at that edge (section 6.3).          |
 +------------------------------------+--------------------------------------------------------------+
 | STOP_ID written after CTRL.enable  | apb_pslverr and no effect, even if CTRL.enable has been      |
 | has been set since the core reset  | cleared again.                                               |
@@ -695,13 +705,11 @@ Bus accesses and core events meet at the registers as listed below.
 +--------------------------------+----------------------------------------------------------+----------------------------------------+
 | Case                           | Outcome                                                  | Decided by                             |
 +================================+==========================================================+========================================+
-| Counter write (clear) at the   | Release 1.4: the counter holds the increment after the   | reg_block.g_counter[k].count, where    |
-| core edge at which an          | edge, and later events add to it. The write returns the  | rst takes priority over the clear and  |
-| increment of that counter is   | count before the edge, without that increment, so no     | the clear loads the increment, and     |
-| due                            | event is lost or counted twice. The increment is that of | reg_block.ack_rdata, loaded from the   |
-|                                | the events two cycles before the access cycle. Release   | count at the same edge                 |
-|                                | 1.3: the counter is 0 after the edge and the increment   |                                        |
-|                                | is lost.                                                 |                                        |
+| Counter write (clear) at the   | As in section 6.3, so no event is lost or counted twice. | reg_block.g_counter[k].count, where    |
+| core edge at which an          | The increment kept is that of the events two cycles      | rst takes priority over the clear and  |
+| increment of that counter is   | before the access cycle.                                 | the clear loads the increment, and     |
+| due                            |                                                          | reg_block.ack_rdata, loaded from the   |
+|                                |                                                          | count at the same edge                 |
 +--------------------------------+----------------------------------------------------------+----------------------------------------+
 | Counter read at the core edge  | The count before the edge is returned, and the increment | reg_block.ack_rdata, loaded at the     |
 | at which an increment is due   | is kept.                                                 | core edge while the counter adds       |

@@ -101,25 +101,31 @@ figures against the targets are below, all from run 19 on commit `14f2872`.
 | Hold at SS, TT, FF | slack >= 6 ps | +12.1, +13.8, +7.4 ps |
 | Slew | at most 320 ps | 595.8 ps (miss) |
 | Routing, DRC, LVS | clean | 26 router shorts, 6 DRC markers, 8 LVS shorts (miss) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed | No release 1.4
-is named. `make signoff` as a whole was not run on this commit; its fix
-steps were run one by one as the record says, and until the fix closes the
-target ends in MAKE SIGNOFF FAIL on the fix's sign-off.
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed |
+
+No release 1.4 is named. `make signoff` as a whole was not run on this
+commit; its fix steps were run one by one as the record says, and until the
+fix closes the target ends in MAKE SIGNOFF FAIL on the fix's sign-off.
 
 ## Releases
 
 Tags do not travel with the main branch, so a release is named by the commit
 that holds its views. The releases are listed below with the run that built
-each and the verdict of its sign-off. Release 1.3 is the commit on which the
-final `make signoff` of run 18 ran; its run record and documents followed in
-the next commits, which change no build input.
+each, the verdict of its sign-off and the counter clear that it has. Release
+1.3 is the commit on which the final `make signoff` of run 18 ran; its run
+record and documents followed in the next commits, which change no build
+input. The documents give the counter clear of release 1.4 (Ring Stop
+Interface, section 6.3), which keeps the increment that lands at the core
+edge of the write. Releases 1.0 to 1.3 clear the counter to 0 at that edge
+and lose the increment.
 
-| Release | Commit | Run | Verdict |
-|---|---|---|---|
-| 1.0 | `1dc667f` | run 13 (`runs/08_release.rst`) | SIGNOFF OPEN, 29 passed, shift hold at the scan inputs open |
-| 1.1 | `4c137f1` | run 15 (`runs/09_run15.rst`) | SIGNOFF OPEN, 29 passed, slew at FF open |
-| 1.2 | `f4bdb62` | run 17 (`runs/10_run17.rst`) | SIGNOFF PASS, 30 passed |
-| 1.3 | `170c172` | run 18 (`runs/11_run18.rst`) | SIGNOFF PASS, 30 passed; MAKE SIGNOFF PASS |
+| Release | Commit | Run | Verdict | Counter clear |
+|---|---|---|---|---|
+| 1.0 | `1dc667f` | run 13 (`runs/08_release.rst`) | SIGNOFF OPEN, 29 passed, shift hold at the scan inputs open | increment lost |
+| 1.1 | `4c137f1` | run 15 (`runs/09_run15.rst`) | SIGNOFF OPEN, 29 passed, slew at FF open | increment lost |
+| 1.2 | `f4bdb62` | run 17 (`runs/10_run17.rst`) | SIGNOFF PASS, 30 passed | increment lost |
+| 1.3 | `170c172` | run 18 (`runs/11_run18.rst`) | SIGNOFF PASS, 30 passed; MAKE SIGNOFF PASS | increment lost |
+| 1.4 | not named | run 19 (`runs/12_run19.rst`), fix on `14f2872` | SIGNOFF FAIL, 25 passed; not signed off | increment kept |
 
 `make release-sums` writes the md5 of the final DEF, database and netlist, of
 the GDS with its dates zeroed and of the technology LEF, with the tool
