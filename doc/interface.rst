@@ -351,15 +351,17 @@ a flop and is gated only by the synchronized core reset, so it does not depend
 on any input in the same cycle.
 
 The tile need not hold ``tile_inject_<c>_valid`` or the flit until the
-transfer. ``tile_inject_<c>_ready`` is 1 whenever the inject path of the
-class has room, whether or not ``CTRL.enable`` is set. The inject path holds
-up to 37, 26, 26 and 69 flits (``req``, ``snp``, ``rsp``, ``dat``), which are
-the inject queue entries, the three entries of the head prefetch in the macro
-queues and the two entries of the inject skid buffer. Flits of a class are
-injected in the order of their transfers. A flit is the head, and can be
-injected, from the later of the fourth cycle after its transfer edge (the
-second for ``snp`` and ``rsp``) and the cycle after the injection of the flit
-ahead of it.
+transfer. ``tile_inject_<c>_ready`` is 1 whenever the inject path of the class
+has room, whether or not ``CTRL.enable`` is set, except in the two cycles after
+an injection (one cycle for ``snp`` and ``rsp``), in which it can still be 0
+while the path holds one or two flits fewer than it can (one for ``snp`` and
+``rsp``). The inject path holds up to 37, 26, 26 and 69 flits (``req``,
+``snp``, ``rsp``, ``dat``), which are the inject queue entries, the three
+entries of the head prefetch in the macro queues and the two entries of the
+inject skid buffer. Flits of a class are injected in the order of their
+transfers. A flit is the head, and can be injected, from the later of the
+fourth cycle after its transfer edge (the second for ``snp`` and ``rsp``) and
+the cycle after the injection of the flit ahead of it.
 
 Once ``tile_eject_<c>_valid`` is 1, it stays 1 and the flit and poison bits
 stay unchanged until the transfer, unless the core enters reset. Flits of a
