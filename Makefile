@@ -97,9 +97,11 @@ check-flow: place
 	$(SIGNOFF) --early $(BUILD_DIR)/flow/3_place.odb --out $(CHECK_DIR)/early
 	$(MAKE) --no-print-directory floorplan-check floorplan-check-negative
 
-# The four-state check must also fail once with an input left unknown.
-check-own:
+# The four-state check must also fail once with an input left unknown. The
+# spacing check must pass a small layout at 18 nm and fail it at 12 nm.
+check-own: platform
 	@mkdir -p $(CHECK_DIR)
+	python3 tests/spacing_check.py --platform $(PLATFORM_DIR) --self-test $(CHECK_DIR)/spacing_self_test
 	bash $(PROJECT_DIR)/tests/xcheck/run_xcheck.sh
 	@if XCHECK_LEAVE_X=apb_pwrite bash $(PROJECT_DIR)/tests/xcheck/run_xcheck.sh > $(CHECK_DIR)/xcheck_negative.log 2>&1; then \
 	  echo "negative four-state check: the unknown input was not caught"; exit 1; \
@@ -193,12 +195,12 @@ spare-check-negative: $(CHECK_DB)
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff/ring_stop
 SIGNOFF_ECO_OUT := $(BUILD_DIR)/signoff/ring_stop_eco
 SIGNOFF_STEPS := $(BUILD_DIR)/signoff/steps
-OWN_CHECKS    := layer-check layer-check-negative scan-shift scan-shift-negative clock-report hold-report chain-links \
+OWN_CHECKS    := layer-check layer-check-negative spacing-check spacing-check-negative scan-shift scan-shift-negative clock-report hold-report chain-links \
                  layout-figures layout-figures-negative spare-check spare-check-negative \
                  abutment-check abutment-check-negative abutment-timing abutment-timing-negative \
                  release-sums release-sums-negative check-own
 ECO_STEPS     := eco-base-sums eco-build signoff-eco eco-masks eco-spare-check eco-spare-check-negative \
-                 eco-layer-check eco-scan-shift eco-hold-report eco-release-sums
+                 eco-layer-check eco-spacing-check eco-scan-shift eco-hold-report eco-release-sums
 STEP_MAKE      = $(MAKE) --no-print-directory
 
 # $(1) step, $(2) command. The output goes to the terminal and to the step's
@@ -218,6 +220,8 @@ signoff:
 	$(call signoff_step,signoff,$(SIGNOFF) --out $(SIGNOFF_OUT))
 	$(call own_step,layer-check)
 	$(call own_step,layer-check-negative)
+	$(call own_step,spacing-check)
+	$(call own_step,spacing-check-negative)
 	$(call own_step,scan-shift)
 	$(call own_step,scan-shift-negative)
 	$(call own_step,clock-report)
@@ -241,6 +245,7 @@ signoff:
 	$(call own_step,eco-spare-check)
 	$(call own_step,eco-spare-check-negative)
 	$(call own_step,eco-layer-check)
+	$(call own_step,eco-spacing-check)
 	$(call own_step,eco-scan-shift)
 	$(call own_step,eco-hold-report)
 	$(call own_step,eco-release-sums)

@@ -172,7 +172,7 @@ eco-old-rule:
 # Own checks on the fix
 # -----------------------------------------------------------------------------
 
-.PHONY: eco-spare-check eco-spare-check-negative eco-layer-check eco-scan-shift eco-hold-report
+.PHONY: eco-spare-check eco-spare-check-negative eco-layer-check eco-spacing-check eco-scan-shift eco-hold-report
 
 ECO_SPARE_ARGS = CHECK_DB=$(ECO_FLOW)/6_final.odb SPARE_USED=$(ECO_USED) \
                  SPARE_PLAN=$(PNR_OUT)/reports/3_place_spares.txt
@@ -188,6 +188,10 @@ eco-spare-check-negative: $(ECO_FLOW)/6_final.odb
 
 eco-layer-check: $(ECO_FLOW)/6_final.odb
 	python3 tests/layer_check.py --platform $(PNR_PLATFORM) $(ECO_FLOW)/6_final.gds
+
+# The base's spacing check, whose negative case runs on the base GDS
+eco-spacing-check: $(ECO_FLOW)/6_final.odb
+	$(spacing_check) --report $(ECO_REPORTS)/spacing_check.txt $(ECO_FLOW)/6_final.gds
 
 # The chains are the base's: the fix rewires no scan pin.
 eco-scan-shift: $(ECO_FLOW)/6_final.odb

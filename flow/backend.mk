@@ -62,7 +62,8 @@ $(PNR_OUT)/6_final.odb: $(PNR_STAMPS)/6_final.sha
 # -----------------------------------------------------------------------------
 
 .PHONY: scan_stitch cts shift_hold groute droute eco finish layout \
-        scan-shift scan-shift-negative layer-check layer-check-negative clock-report hold-report chain-links
+        scan-shift scan-shift-negative layer-check layer-check-negative spacing-check spacing-check-negative \
+        clock-report hold-report chain-links
 
 scan_stitch: $(PNR_OUT)/3_5_scan.odb
 
@@ -118,6 +119,21 @@ layer-check-negative: $(PNR_OUT)/6_final.odb
 	$(call layer_negative,power,--power $(LAYER_NEGATIVE)/bad_power.toml $(PNR_OUT)/6_final.gds,IR feed points); \
 	if [ -n "$$missed" ]; then echo "negative layer check: not caught:$$missed"; exit 1; fi; \
 	echo "negative layer check: failed as it must on each of the four copies"
+
+# Every gap on M1, M2 and M3 of the whole die against the kit's 18 nm floor,
+# short edges and corners included
+spacing_check = python3 tests/spacing_check.py --platform $(PNR_PLATFORM)
+SPACING_NEGATIVE ?= $(PNR_OUT)/negative/spacing_check
+
+spacing-check: $(PNR_OUT)/6_final.odb
+	$(spacing_check) --report $(PNR_OUT)/reports/spacing_check.txt $(PNR_OUT)/6_final.gds
+
+# A copy of the GDS with bars 12 nm apart on each layer must fail, with every
+# added gap found.
+spacing-check-negative: $(PNR_OUT)/6_final.odb
+	@mkdir -p $(SPACING_NEGATIVE)
+	$(spacing_check) --write-bad $(SPACING_NEGATIVE)/bad.gds $(PNR_OUT)/6_final.gds
+	$(spacing_check) --negative $(SPACING_NEGATIVE)/bad.gds
 
 # Hold slack at SS, TT and FF in each mode, with the port paths apart
 hold-report: $(PNR_OUT)/6_final.odb
