@@ -574,25 +574,28 @@ write at the core edge at which that counter's increment lands leaves the
 counter at the increment, where release 1.3 left 0 and lost it (Ring Stop
 Interface, section 6.3). The fix is made in metal only, on the spare cells
 of section 10, and is not yet closed: run 19 misses setup and leaves router
-shorts (Run 19 record). Release 1.3 remains the signed-off block.
+shorts (Run 19 record), and its layout has 9 gaps under the kit's 18 nm on
+M2 and M3, at wires that the fix routed (Run 20 record). Release 1.3 remains
+the signed-off block.
 
 The fix is built from the checkout of release 1.3 and needs no other input.
 
-=========================  ================================================================
-Step                       What it does
-=========================  ================================================================
-``make eco-src``           applies ``eco/rtl.patch`` and ``eco/bench.patch`` to copies of
-                           ``rtl/`` and ``tb/`` in ``build/eco/src/``
-``make eco-synth``         synthesizes the patched RTL with the base settings
-``make eco-base-sums``     rebuilds release 1.3 if needed and stops unless every release sum
-                           equals ``eco/release_1_3_sums.txt``
-``make eco-map``           proves the counter cones and wires the spares
-                           (``build/eco/flow/eco_1_map.odb``)
-``make eco-route``         routes the nets whose pins changed, every other wire held
-``make eco-finish``        final database, DEF, netlist, GDS and SPEF of the fix
-``make eco-handoff``       LEF and Liberty of the fix into ``build/eco/handoff/``
-``make eco-masks``         masks changed against release 1.3, and a picture of the changes
-=========================  ================================================================
+===========================  ================================================================
+Step                         What it does
+===========================  ================================================================
+``make eco-src``             applies ``eco/rtl.patch`` and ``eco/bench.patch`` to copies of
+                             ``rtl/`` and ``tb/`` in ``build/eco/src/``
+``make eco-synth``           synthesizes the patched RTL with the base settings
+``make eco-base-sums``       rebuilds release 1.3 if needed and stops unless every release sum
+                             equals ``eco/release_1_3_sums.txt``
+``make eco-map``             proves the counter cones and wires the spares
+                             (``build/eco/flow/eco_1_map.odb``)
+``make eco-route``           routes the nets whose pins changed, every other wire held
+``make eco-finish``          final database, DEF, netlist, GDS and SPEF of the fix
+``make eco-handoff``         LEF and Liberty of the fix into ``build/eco/handoff/``
+``make eco-masks``           masks changed against release 1.3, and a picture of the changes
+``make eco-spacing-check``   every M1 to M3 gap of the fix's GDS against 18 nm
+===========================  ================================================================
 
 The fix uses 104 spares in 14 groups of the south-west quarter (g0_0 to
 g0_5, g1_0 to g1_3 and g2_0 to g2_3) and leaves 276 logic spares free, with
@@ -611,6 +614,11 @@ The checks below were not made on run 18, or were made only in part.
 * ASAP7 has no antenna rules, so the antenna check had nothing to judge.
 * DRC ran on 40 of the die's 200 windows, as the sign-off command chooses.
   Its 66,371 markers in 17 rules that stock blocks break too are not judged.
+  The flow's deck that it runs drops every M1.S.1 to M3.S.1 marker that
+  touches an edge of 36 nm or less. The own spacing check stands in: it
+  measures every M1, M2 and M3 gap of the whole die against the kit's 18 nm
+  and found none in release 1.3 (run 20). The longer tip rules of those
+  layers (25 to 31 nm) are measured only by the deck, in its windows.
 * The macros are black boxes. The GDS holds no layout for them, DRC and LVS
   see only their LEF pins, and the kit has no LVS deck, so LVS traced the
   metal to the cells' pins.

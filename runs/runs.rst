@@ -29,6 +29,7 @@ Run  Stage reached            WNS (ps)    TNS (ps)   Hold (ps)  Global-route ove
 17   release 1.2, sign-off          +5.2        0.0       +2.5  0                       0         49489         10636  `10_run17.rst`
 18   release 1.3, sign-off          +2.4        0.0       +7.1  0                       0         51841         10833  `11_run18.rst`
 19   1.4 fix, sign-off            -212.4    -6234.0       +7.4  0 (M2 to M4)            26 short  51841         10833  `12_run19.rst`
+20   spacing, 1.3 and fix     n/a         n/a        n/a        n/a                     9 gaps    51841         10833  `13_run20.rst`
 ===  =======================  ==========  =========  =========  ======================  ========  =====  ============  ================================
 
 Cells are instances of the netlist or database, macros, ties and tap cells
@@ -38,6 +39,8 @@ cell and macro area. Hold is the worst of SS and FF,
 and from run 6 on the worst of both modes. Figures of runs 6, 13, 15, 17, 18 and 19
 are sign-off's, on its own extraction of the final layout. Run 19 rewires
 spare cells of run 18's database, so its cells and area are run 18's, and its
-DRC column counts the router's shorts. ``signoff.csv`` beside this file is
+DRC column counts the router's shorts. Run 20 rebuilt release 1.3 and the
+fix and measured every M1 to M3 gap against 18 nm; its DRC column counts
+the fix's gaps (release 1.3 has none). ``signoff.csv`` beside this file is
 written by ``signoff run signoff/ring_stop.toml --record`` and holds the main
 figures that later runs are compared with.

@@ -6,6 +6,7 @@
        spacing_check.py --write-bad OUT GDS
        spacing_check.py --negative OUT
        spacing_check.py --self-test DIR
+       spacing_check.py --picture PNG --box "X1 Y1 X2 Y2" GDS
 
 The ASAP7 design rule manual, section 3.12 (table "M1-M3 design rules"),
 asks at least 18 nm between two M1, M2 or M3 edges when both are longer than
@@ -27,6 +28,9 @@ fail on the copy, on each layer.
 
 --self-test writes a small layout with the same pairs at 18 nm (it must pass)
 and at 12 nm (it must fail), and runs the check on both.
+
+--picture draws M2 (blue) and M3 (green) in a window of the GDS, given in
+um, with a red ring around each gap under 18 nm on either layer.
 """
 
 import argparse
@@ -237,6 +241,52 @@ def self_test(folder, numbers, layers):
     return False
 
 
+def picture(gds, numbers, box, png):
+    import klayout.lay as lay
+
+    layout, top = load(gds)
+    dbu = layout.dbu
+    x1, y1, x2, y2 = (float(value) for value in box.split())
+    window = db.DBox(x1, y1, x2, y2).to_itype(dbu)
+    clip = db.Region(window)
+    drawn = []
+    rings = db.Region()
+    ring = int(round(0.05 / dbu))
+    for name, fill in (("M2", 0x4070d0), ("M3", 0x40a060)):
+        index = layout.find_layer(*numbers[name])
+        region = db.Region() if index is None else db.Region(top.begin_shapes_rec_touching(index, window))
+        drawn.append((name, region & clip, fill))
+        for x, y, _ in gaps(region, dbu, SPACE_NM):
+            centre = db.DPoint(x, y).to_itype(dbu)
+            outer = db.Box(centre.x - 2 * ring, centre.y - 2 * ring, centre.x + 2 * ring, centre.y + 2 * ring)
+            rings += db.Region(outer) - db.Region(outer.enlarged(-ring // 2, -ring // 2))
+    view = lay.LayoutView()
+    cellview = view.create_layout(True)
+    view.active_cellview_index = cellview
+    target = view.cellview(cellview).layout()
+    target.dbu = dbu
+    picture_top = target.create_cell("spacing")
+    view.cellview(cellview).cell = picture_top
+    layers = [("frame", clip, 0xffffff, 0x404040, 1)] + [(name, region, fill, fill, 2) for name, region, fill in drawn]
+    layers.append(("gap", rings & clip, 0xe02020, 0xe02020, 0))
+    for number, (name, region, fill, frame, dither) in enumerate(layers):
+        layer = target.layer(number + 1, 0, name)
+        picture_top.shapes(layer).insert(region)
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number + 1}/0@1"
+        properties.fill_color = fill
+        properties.frame_color = frame
+        properties.dither_pattern = dither
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(str(png), 1000, int(1000 * (y2 - y1) / (x2 - x1)))
+    print(f"wrote {png}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds", type=Path, nargs="?")
@@ -246,6 +296,8 @@ def main():
     parser.add_argument("--write-bad", type=Path)
     parser.add_argument("--negative", type=Path)
     parser.add_argument("--self-test", type=Path)
+    parser.add_argument("--picture", type=Path)
+    parser.add_argument("--box")
     args = parser.parse_args()
 
     numbers = layer_numbers(args.platform)
@@ -261,6 +313,11 @@ def main():
         parser.error("the GDS is required")
     if args.write_bad:
         write_bad(args.gds, args.write_bad, numbers, layers)
+        return
+    if args.picture:
+        if not args.box:
+            parser.error("--picture needs --box")
+        picture(args.gds, numbers, args.box, args.picture)
         return
     sys.exit(1 if check(args.gds, numbers, layers, args.report) else 0)
 

@@ -39,7 +39,7 @@ its negative case passed. Nothing is pending for `ring_stop`; the rows of `signo
 | SLVT share | at most 28% of cells | 1.72% of the final cells, 890 of 51,841 (own script) | run 18, `170c172` |
 | Routing and GDS layers | M1 to M7 only | 0 router violations after the ECO; no shape on V7 or above (own layer check) | run 18, `170c172` |
 | Static IR drop | at most 3% per rail | 2.08% (14.5 mV) at 145.4 mW, M7 feed points | run 18, `170c172` |
-| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes | run 18, `170c172` |
+| DRC and LVS | clean | DRC 0 in 40 of 200 windows; LVS passes; no M1 to M3 gap under 18 nm over the whole die (own spacing check, run 20) | run 18, `170c172`; spacing run 20 |
 | Scan | 16 chains within 10%, ends at their pins | 16 chains of 688 to 689 flops, one lockup latch; routed pin links at most 20.9 um in and 43.3 um out, 108.1 um into the APB chain through two relays; shift simulated through every chain on the final netlist in 945 cycles | run 18, `170c172` |
 | Spare cells | about 1% of the cells, every register within about 15 um of a group | 494 cells in 38 groups (0.95%), every register within 14.8 um; own spare check passes | run 18, `170c172` |
 | Gate-level bench | every run passes on both netlists | 24 of 24 runs on the synthesized and the final netlist (sign-off `gatesim`) | run 18, `170c172` |
@@ -71,8 +71,16 @@ the layer check of the GDS, the scan shift simulation, the SLVT share,
 utilization, chain lengths and feed-point spacing (`tests/layout_figures.tcl`),
 clock skew and insertion delay (`tests/clock_report.tcl`), the spare cells
 against their placement plan (`tests/spare_check.tcl`), the release checksums
-(`scripts/release_sums.py`), and the four-state reset check. Each has a
-negative case that must fail. The hold report by corner with the port paths
+(`scripts/release_sums.py`), the four-state reset check, and the spacing
+check of M1 to M3 (`tests/spacing_check.py`). Each has a negative case that
+must fail. The spacing check stands in where the sign-off `drc` check does
+not reach: it runs the flow's KLayout deck on a fifth of the die's windows,
+and that deck drops every M1.S.1 to M3.S.1 marker that touches an edge of 36
+nm or less, so a gap at a line end or a short pad goes unmeasured. The own
+check measures every gap on M1, M2 and M3 of the whole die against the kit's
+18 nm, the floor of all spacing rules of those layers (ASAP7 design rule
+manual, section 3.12), whatever the lengths of its edges. It does not measure
+the longer tip rules (25 to 31 nm). The hold report by corner with the port paths
 apart (`tests/hold_report.tcl`) and the routed wire from the scan pins to the
 chain ends (`tests/chain_links.py`) are reports without a bar.
 
@@ -89,23 +97,27 @@ routed it with every other wire of release 1.3 held. The patched bench,
 fault with the old rule pass in the fix's sign-off
 (`signoff/ring_stop_eco.toml`), but the fix is **not signed off**: setup at
 SS misses by 212.4 ps on the clear decode, slew reaches 595.8 ps on it, the
-router leaves 26 shorts, and `equiv` leaves one macro input undecided.
-`signoff/pending` lists each miss with its figure and cause. The fix's
-figures against the targets are below, all from run 19 on commit `14f2872`.
+router leaves 26 shorts, and `equiv` leaves one macro input undecided. The
+own spacing check finds 9 gaps under 18 nm on M2 and M3, each at a wire that
+the fix routed and at a marker that its router left (run 20,
+`runs/13_run20.rst`). `signoff/pending` lists each miss with its figure and
+cause. The fix's figures against the targets are below, from run 19 on
+commit `14f2872` but for the spacing figure of run 20.
 
-| Target | Specification | Measured (run 19, fix) |
+| Target | Specification | Measured (run 19, fix; spacing run 20) |
 |---|---|---|
 | Counter clear keeps its increment | no event lost across a clear | patched bench `test=apb` passes on RTL and both netlists; the release 1.3 rule fails it |
 | Metal only | no cell added, moved, resized; M5 to M7, V4 to V6 unchanged | 0 cells changed, 104 spares used; masks M1 to M4 and V1 to V3 only (sign-off `frozen` passes) |
 | Setup at SS | slack >= 0 | -212.4 ps (miss) |
 | Hold at SS, TT, FF | slack >= 6 ps | +12.1, +13.8, +7.4 ps |
 | Slew | at most 320 ps | 595.8 ps (miss) |
-| Routing, DRC, LVS | clean | 26 router shorts, 6 DRC markers, 8 LVS shorts (miss) |
+| Routing, DRC, LVS | clean | 26 router shorts, 6 DRC markers, 8 LVS shorts (miss); own spacing check, run 20: 9 gaps under 18 nm over the whole die, 2 on M2 (8.0 nm) and 7 on M3 (5.0 to 14.0 nm) (miss) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed |
 
 No release 1.4 is named. `make signoff` as a whole was not run on this
 commit; its fix steps were run one by one as the record says, and until the
-fix closes the target ends in MAKE SIGNOFF FAIL on the fix's sign-off.
+fix closes the target ends in MAKE SIGNOFF FAIL on the fix's sign-off and
+on its spacing check.
 
 ## Releases
 
@@ -145,7 +157,7 @@ byte is caught and changed GDS dates are not.
 | `scripts/` | derivation of the seven-layer platform from the installed kit, release checksums |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
-| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, layout figures, spare check, clock and hold reports, chain links, abutment) |
+| `tests/` | the project's own checks (four-state reset check, floorplan check, scan shift, layer check, spacing check, layout figures, spare check, clock and hold reports, chain links, abutment) |
 | `handoff/` | abstract LEF and Liberty models of run 18, rebuilt by `make handoff` |
 | `doc/` | specification, interface, design review, protocol models |
 | `runs/` | table of runs and run records with report excerpts and pictures |
